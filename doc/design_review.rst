@@ -1,0 +1,136 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reading the requirements and
+the plan alone, and a second set of cases was found later by reading the same
+material. Each finding below is a failing case that could be shown on the
+plan. The specification carries the fix, and the named test or run covers it.
+Test names are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Full load with ``WINDOW`` = 16, then the link down for 30 cycles. A
+       running sum clocked only by the entering block's valid freezes with 16
+       correlations inside, which then leave the history unsubtracted. At
+       partial load with an odd window the sum wraps.
+     - high
+     - ``S`` loads when a valid block enters, when a valid inside entry
+       leaves, on a restart and on reset.
+     - tests ``idle``, ``partial``
+   * - R2
+     - A ``clk`` reset with ``eq_valid`` low from a random state. Every
+       valid flag clears, every gate closes, and ``S``, the estimates, the
+       active set and ``dm_data`` keep random values.
+     - high
+     - The enable of every gate whose bank has a reset value includes the
+       synchronised reset. The minimum reset length counts one edge through
+       the opened gates.
+     - tests ``reset_clk``, ``reset_both``; gate-level simulation from random
+       starts; four-state reset simulation
+   * - R3
+     - Three CORDIC micro-rotations in one cycle come to about 1,000 ps at
+       the slow corner against 935 ps.
+     - high
+     - An octant fold, then two micro-rotations a cycle, six stages.
+     - placed timing at the slow corner
+   * - R4
+     - Sinks at unequal depth below the clock taps put the valid flags at
+       the ports about 80 ps early, outside the 47 ps port rule.
+     - high
+     - Every sink sits at the same depth below its tap, and valid flags have
+       their own gates.
+     - clock insertion and skew measurement, sign-off port skew
+   * - R5
+     - An AND isolation on the tentative estimate toggles all multipliers
+       every cycle at partial load, which reaches about 62% of full load.
+     - medium
+     - Estimate registers load with ``eq_valid``, isolation acts only on
+       history operands, the causal chain follows a changed flag.
+     - power at full, partial and idle load; odd window reported
+   * - R6
+     - ``SMOOTH_PHASE`` steps from 0x0FF to 0x100 between two byte reads,
+       and firmware assembles 0x1FF.
+     - medium
+     - A read of 0x10 copies the whole snapshot into a hold register that
+       the other phase addresses return.
+     - test ``ring``
+   * - R7
+     - A ring reset alone clears the shadow set while the active set runs
+       on, and the next commit restores reset weights silently.
+     - medium
+     - ``STATUS`` bit 4 is set by a ring reset and cleared by the next
+       commit.
+     - test ``reset_ring``
+   * - R8
+     - The macro column and the region widths of the first plan do not fit
+       the core.
+     - medium
+     - Region widths come from the synthesised area of each region at about
+       60% local density, and the macro column is 13 um wide.
+     - first placement, density and congestion maps, floorplan check
+   * - R9
+     - Two write stages after the input register pair block n-1's samples
+       with block n's estimate.
+     - low
+     - One write stage next to the macros, write at edge 2, read at edge 25,
+       distance 23.
+     - every output against the model; assertion in ``cpr_delay``
+   * - R10
+     - The loop was counted to the estimate register, so its spare stages
+       were miscounted.
+     - low
+     - The loop is counted to the derotation products and is 13 cycles.
+     - test ``loop``
+   * - R11
+     - After a ``clk`` reset, commit busy clears before ``STATUS`` shows the
+       new active set.
+     - low
+     - Busy stays set until a snapshot requested after the acknowledge fell
+       has reached the mirror.
+     - test ``commit``
+   * - S1
+     - An executed ring packet leaves with hop count 0, so every later
+       slice executes it again.
+     - high
+     - The executing slice forwards the header as done, which later slices
+       pass on.
+     - test ``ring``; two chained model instances in the model's own tests
+   * - S2
+     - A commit in live traffic clears ``S`` on the edge where a valid
+       correlation enters marked inside, so it is later subtracted without
+       having been added.
+     - high
+     - On the restart edge ``S`` takes the entering correlation and only
+       that entry is inside.
+     - tests ``commit``, ``partial``; the model recomputes the sum directly
+   * - S3
+     - A compute reset between the load and the next snapshot leaves busy
+       set for good when busy waits for a load count.
+     - medium
+     - Busy clears on the first snapshot requested after the acknowledge
+       fell, which after a reset shows the active set at reset values.
+     - test ``commit``
+   * - S4
+     - An asynchronously asserted reset reaches synchronous-reset logic and
+       gate enables at an arbitrary phase and can corrupt an output block.
+     - medium
+     - Both assertion and release pass through a plain two-flop
+       synchroniser, timed as an ordinary path.
+     - sign-off timing; tests ``reset_clk``, ``reset_ring``
+   * - S5
+     - A ring reset clears the request and the shadow set on the same edge
+       while the compute side loads after its own reset, so the active set
+       can capture a mix.
+     - medium
+     - The request clears on the first edge of the internal ring reset and
+       the shadow set from the third.
+     - test ``reset_ring``
