@@ -193,6 +193,9 @@ it again, so only the addressed slice acts (second review, case 1). The
 firmware at the end of the ring sees done on every addressed packet that
 reached its target.
 
+Every beat with ``sop`` high starts a new packet, a done header included.
+After its data beat a packet is complete, and later beats without ``sop``
+pass unchanged. A broadcast header passes unchanged whatever its hop bits.
 A write is executed on the edge that registers its data beat. A read replaces
 the data beat with the register value, read on that edge. An address beat or
 data beat outside a packet is passed on unchanged. A header that arrives
@@ -273,6 +276,12 @@ bits read 0, and reads of 0x0F and of 0x14 to 0xFF return 0. Writes to
      - shadow default
      - a ring reset has cleared the shadow set; cleared when a commit starts
 
+A ring reset clears the dropped bit, the phase hold register and the whole
+status mirror, so bit 3 reads 0 until the first snapshot after the reset
+arrives, a few ring cycles later. During a compute reset bit 3 keeps its
+last mirrored value while bit 2 is set. Reads and the busy test use the
+register values from before the edge that executes the beat.
+
 Phase reads
 -----------
 
@@ -294,14 +303,20 @@ Outcomes where requests meet
      - outcome
    * - a write to 0x00 to 0x0D while busy
      - dropped, ``STATUS`` dropped bit set; the shadow set is unchanged
-   * - a write of 0 to ``COMMIT``
+   * - a write to ``COMMIT`` with bit 0 clear, while not busy
      - ignored, no commit starts
+   * - a write to 0x0E to 0xFF, busy or not
+     - ignored, and never sets the dropped bit
    * - a commit while ``rst_n`` is asserted
      - the request stays high, and the compute side loads on the first edge
        after its reset ends; busy clears as usual
    * - ``rst_n`` after the load and before the snapshot
-     - busy clears on the first snapshot after the reset ends, and
-       ``STATUS`` shows the active set at reset values
+     - busy clears on the first snapshot requested after the ring side saw
+       the acknowledge fall. If the reset cleared the acknowledge before the
+       ring side saw it, the request is still high when the reset ends, the
+       compute side loads the shadow set again, and ``STATUS`` shows the
+       loaded set. Otherwise ``STATUS`` shows the active set at reset values.
+       The active set is whole in either case.
    * - ``ring_rst_n`` during a commit
      - the request falls at once and the shadow set clears two ring cycles
        later; the active set holds either the old or the new set whole;
@@ -319,7 +334,9 @@ Outcomes where requests meet
    * - a block offered during a compute reset
      - dropped; the first block after the reset ends is accepted
    * - packets during a ring reset
-     - dropped, ``ring_out_valid`` low
+     - dropped, ``ring_out_valid`` low. The internal reset ends two ring
+       edges after ``ring_rst_n`` is sampled high, so firmware must leave
+       the first two ring cycles after the release idle
 
 Firmware sequence
 =================

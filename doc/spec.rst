@@ -95,7 +95,7 @@ threshold is ``T = 2 * SLICE_LEVEL``::
     d = -3   if y < -T
 
 With the reset value of ``SLICE_LEVEL`` (128) the constellation points are
-expected at ±128 and ±384.
+expected at ±128 and ±384. A ``SLICE_LEVEL`` of 0 gives ±3 on every axis.
 
 Correlation
 -----------
@@ -132,7 +132,9 @@ window on this edge, is subtracted when it is valid and inside. Operands that
 are invalid or outside are forced to zero at the adder inputs. The register
 loads only when a valid block enters, when a valid inside entry leaves, on a
 restart and on reset (design review finding R1). A second flag register
-``A`` says whether the window holds at least one valid inside entry.
+``A`` says whether the window holds at least one valid inside entry. It loads
+whenever ``S`` loads and holds otherwise, so on a restart it equals the
+valid flag of the entering block.
 
 A restart happens on the first edge after a commit load (see
 `Configuration transfer`_). On that edge ``S`` takes the entering correlation
@@ -149,8 +151,8 @@ stage ahead of them loaded (a changed flag runs beside the data), so an idle
 link or a stable window stops them. The phase register loads from the last
 stage only when the flag ``A`` that travelled with the data is set, so the
 causal estimate holds its last value while the window holds no valid block.
-It is zero after reset. The cos/sin table register follows the phase
-register the same way and is ``(256, 0)`` after reset.
+It is zero after reset. The cos/sin table register loads on the edge after the phase register loads
+and is ``(256, 0)`` after reset.
 
 Each tentative derotator has its own estimate register, which loads with the
 input register's enable (``eq_valid``), so both multiplier operands hold
@@ -215,6 +217,12 @@ never overflow. Stage 6 also unfolds the angle and rounds it::
 
 Stage 1 registers at cycle 5 of a block and stage 6 at cycle 10, so two
 micro-rotations share each cycle (design review finding R3).
+
+The CORDIC carries no fractional guard bits, so its error exceeds one phase
+step for vectors shorter than about 1,024. The reference model measured up
+to 1.8 steps between 256 and 1,024, 8 steps between 64 and 256, and 57 steps
+below 16. ``S`` and ``F >>> 8`` are near 80,000 and 20,000 at the nominal
+signal level, so only a very weak input is affected.
 
 Cos/sin table
 -------------
@@ -430,8 +438,11 @@ high it copies the compute side's snapshot registers into the mirror and
 lowers the request. The compute side loads its snapshot registers (causal
 phase, smoothed phase and the active-set-at-reset flag) when the synchronised
 request is high and its acknowledge is low, and sets the acknowledge. The
-snapshot registers carry no reset, so a compute reset cannot change them
-while the ring side copies them.
+snapshot registers carry no reset and do not load while the compute domain is
+in reset, so a compute reset cannot change them while the ring side copies
+them. The snapshot carries no load count. A snapshot request counts as fresh
+when it is raised on an edge at which the commit state before the edge is
+snapshot.
 
 Clocks, resets and modes
 ========================
