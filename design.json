@@ -66,7 +66,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=numeric",
-      "+test=loop"
+      "+test=loop",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -50,6 +50,8 @@ port values after that edge.
      - bits
    * - present (1 on every line of the file)
      - 1
+   * - ``scan_mode``
+     - 1
    * - ``rst_n``
      - 1
    * - ``eq_valid``
@@ -93,5 +95,67 @@ port values after that edge.
 
 The check bit is clear only where the model cannot know an output, which is
 before the first reset of its domain has acted. A test ends after the last
-line of its ``clk`` file. ``scan_mode``, ``scan_en`` and ``scan_in`` are held
-at 0.
+line of its ``clk`` file. ``scan_en`` and ``scan_in`` are held at 0.
+
+``scan_mode`` is a ``clk`` field, so the ring side sees it change 700 ps
+before a ``clk`` edge, like ``rst_n``. While it is 1 the internal reset of
+each domain is its inverted reset port, sampled at the edges of that domain,
+and the synchroniser flops keep running so that they hold the port's last two
+values when ``scan_mode`` falls. Only the ``scan_reset`` test sets it.
+
+Known survivors
+===============
+
+The mutants below survive every test because no input that the
+specification allows can change an output with them. The text is the one that the sign-off run prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``rtl/cpr_cordic.sv:172: u_cordic_causal.gen_stage[3].z2_down[0]
+       inverted in 'z2_down & {ZW{~up1}}', in the logic of
+       u_cordic_causal.gen_stage[3].z_q (Yosys's $and, pin A, bit 0 of 14)``
+     - The angle after stage 3 is always even, because the octant base and
+       the four steps before it add two odd angles (1209 and 639). The later
+       steps add four odd angles (163, 81, 41 and 5) and the rounding offset
+       is 8, so the final angle is even too. The mutant adds 1 to it, which
+       never reaches bits 13 to 4, so the phase is unchanged for every input.
+   * - ``rtl/cpr_cordic.sv:145: u_cordic_smooth.gen_stage[2].x0[18] stuck at
+       0 in '~x0', in the logic of u_cordic_smooth.gen_stage[2].x2_down
+       (Yosys's $not, pin A, bit 18 of 19)``
+     - ``x0`` of stage 2 is the larger folded magnitude of ``F >>> 8``. With
+       the bound on ``F`` in the specification it is at most
+       255 * 21 * 12288 / 256 = 257,040 at ``LANES = 2``, below 2^18, so bit
+       18 is always 0.
+   * - ``rtl/cpr_runsum.sv:64: 'in_valid | leaving' stuck at 1 in 'in_valid
+       | leaving | restart', in the logic of u_runsum.load``
+     - On a cycle where no valid block enters and no valid inside entry
+       leaves, the extra load writes the same ``S``, and ``A`` takes the
+       valid inside entries left in the window, which is its held value. The
+       causal CORDIC then computes the same phase again, so only the clock
+       activity changes.
+   * - ``rtl/cpr_runsum.sv:68: u_runsum.u_cg_sum.enable stuck at 1``
+     - The sum register then loads on every edge, and the extra loads write
+       the same ``S`` and ``A`` as above.
+   * - ``rtl/cpr_dl_ram.sv:35: u_delay.gen_ram[2].u_ram.write_enable stuck
+       at 0 in 'rst | write_valid | write_enable', in the logic of
+       u_delay.gen_ram[2].u_ram.u_cg_flag.enable``
+     - The write enable then stays high after the last write until the next
+       read or write clocks the flag register. The macro writes the held data
+       again to the held address, which already contains it.
+   * - ``rtl/cpr_dl_ram.sv:40: u_delay.gen_ram[0].u_ram.write_enable stuck
+       at 1``
+     - The same repeated write of the held word, on every cycle.
+   * - ``rtl/cpr_cordic.sv:34: u_delay.gen_ram[0].u_ram.rst stuck at 0 as
+       the condition of 'stage_changed <= '0;', in the logic of
+       u_cordic_causal.stage_changed``
+     - The changed flags are clocked during reset and shift in the running
+       sum's changed flag, which is 0 in reset. They are all 0 after seven
+       edges, well inside the 24 internal edges of a reset of minimum length.
+   * - ``rtl/cpr_ring.sv:260: u_ring.ring_rst_held stuck at 1``
+     - The shadow set then clears on the second reset edge instead of the
+       third. The last load that can still see the commit request happens
+       on the second ``clk`` edge after the request falls, less than one
+       ring cycle later, so it never sees the shadows change.

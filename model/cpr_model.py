@@ -3,6 +3,7 @@ import math
 # edge times in ps
 CLK_PERIOD_PS = 935
 CLK_FIRST_EDGE_PS = 935
+CLK_INPUT_LEAD_PS = 700
 RING_PERIOD_PS = 4000
 RING_FIRST_EDGE_PS = 2003
 
@@ -180,6 +181,19 @@ def ring_packet(op, hop, address, data=0):
 IDLE_RING_LINE = (1, 0, 0, 0)
 
 
+def scan_mode_of(clk_line):
+    return clk_line[4] if len(clk_line) > 4 else 0
+
+
+# rst_n and scan_mode on the ports at time_ps, before the first line as the testbench starts
+def clk_ports(clk_lines, time_ps):
+    k = (time_ps - CLK_FIRST_EDGE_PS + CLK_INPUT_LEAD_PS) // CLK_PERIOD_PS
+    if k < 0:
+        return 0, 0
+    line = clk_lines[min(k, len(clk_lines) - 1)]
+    return line[0], scan_mode_of(line)
+
+
 class CprModel:
     def __init__(self, lanes=2):
         if lanes not in LEGAL_LANES:
@@ -191,11 +205,13 @@ class CprModel:
     def run(self, clk_lines, ring_lines):
         """Simulate both domains from power-up.
 
-        clk_lines[k] is (rst_n, eq_valid, eq_frame, samples) and ring_lines[j]
-        is (ring_rst_n, valid, sop, data). Returns (clk_out, ring_out), one
-        entry per edge, each None while unknown or else (dm_valid, dm_frame,
-        samples) and (valid, sop, data). Output sample lists are shared
-        between edges on which dm_* holds.
+        clk_lines[k] is (rst_n, eq_valid, eq_frame, samples) or the same with
+        scan_mode appended, and ring_lines[j] is (ring_rst_n, valid, sop,
+        data). A ring edge sees rst_n and scan_mode of the clk line in force
+        at its time. Returns (clk_out, ring_out), one entry per edge, each
+        None while unknown or else (dm_valid, dm_frame, samples) and (valid,
+        sop, data). Output sample lists are shared between edges on which
+        dm_* holds.
         """
         lanes2 = 2 * self.lanes
         zeros = [(0, 0)] * lanes2
@@ -247,13 +263,20 @@ class CprModel:
             # ring edges before this clk edge
             while j < n_ring and next_ring < time:
                 line = ring_lines[j] if j < n_ring_lines else IDLE_RING_LINE
-                crst = None if rs2 is None else int(rs2 == 0)
-                ring_out.append(self._ring_edge(line, cack, sack, crst, snapshot, snapshot_known))
+                port_rst_n, port_scan = clk_ports(clk_lines, next_ring)
+                if port_scan:
+                    crst = int(port_rst_n == 0)
+                else:
+                    crst = None if rs2 is None else int(rs2 == 0)
+                ring_out.append(self._ring_edge(line, cack, sack, crst, snapshot, snapshot_known, port_scan))
                 j += 1
                 next_ring += RING_PERIOD_PS
 
-            rst_n, eq_valid, eq_frame, samples = clk_lines[k]
-            rst = None if rs2 is None else rs2 == 0
+            rst_n, eq_valid, eq_frame, samples = clk_lines[k][:4]
+            if scan_mode_of(clk_lines[k]):
+                rst = rst_n == 0
+            else:
+                rst = None if rs2 is None else rs2 == 0
             rs2 = rs1
             rs1 = rst_n
             creq_sync = creq2
@@ -535,11 +558,14 @@ class CprModel:
             self.shadow[address] = value
         return address == ADDR_COMMIT and bool(value & 1)
 
-    def _ring_edge(self, line, cack, sack, crst, snapshot, snapshot_known):
+    def _ring_edge(self, line, cack, sack, crst, snapshot, snapshot_known, scan_mode=0):
         rst_n, valid, sop, byte = line
 
         # synchronisers
-        rst = None if self.rrs2 is None else self.rrs2 == 0
+        if scan_mode:
+            rst = rst_n == 0
+        else:
+            rst = None if self.rrs2 is None else self.rrs2 == 0
         self.rrs2 = self.rrs1
         self.rrs1 = rst_n
         cack_sync = self.cack2

@@ -445,3 +445,50 @@ def test_ring_reset_clears_shadows_on_third_edge():
     assert resets[:8] == list(range(2, 10)) and resets[8:] == list(range(102, 110))
     assert windows[103] == 3 and windows[104] == 16
     assert all(ring_out[j] == (0, 0, 0) for j in range(102, 110))
+
+
+
+def scan_lines(clk_lines, first, last):
+    return [line + (1 if first <= k < last else 0,) for k, line in enumerate(clk_lines)]
+
+
+def reset_edges(trace, first=100):
+    return [k for k, entry in enumerate(trace) if entry["rst"] and k >= first]
+
+
+# rst_n low on clk lines 500 to 523, ring_rst_n low on ring lines 140 to 147
+def scan_reset_lines():
+    clk_lines = idle_clk(900)
+    for k in range(500, 524):
+        clk_lines[k] = (0,) + clk_lines[k][1:]
+    ring_cycles = ring_edge_count_for(900)
+    ring_lines = ring_lines_with([(118, ring_packet(OP_READ, 0, ADDR_STATUS))], ring_cycles)
+    for j in range(140, 148):
+        ring_lines[j] = (0, 0, 0, 0)
+    return clk_lines, ring_lines
+
+
+def test_scan_mode_bypasses_the_reset_synchronisers():
+    clk_lines, ring_lines = scan_reset_lines()
+    model = CprModel(lanes=2)
+    model.run(clk_lines, ring_lines)
+    assert reset_edges(model.trace) == list(range(502, 526))
+    assert reset_edges(model.ring_trace) == list(range(142, 150))
+
+    model = CprModel(lanes=2)
+    _, ring_out = model.run(scan_lines(clk_lines, 400, 700), ring_lines)
+    assert reset_edges(model.trace) == list(range(500, 524))
+    assert reset_edges(model.ring_trace) == list(range(140, 148))
+    assert ring_out[120][2] & STATUS_COMPUTE_RESET
+
+
+def test_scan_mode_falling_after_a_release_asserts_the_reset_again():
+    clk_lines, ring_lines = scan_reset_lines()
+    model = CprModel(lanes=2)
+    model.run(scan_lines(clk_lines, 400, 525), ring_lines)
+    assert reset_edges(model.trace) == list(range(500, 524)) + [525]
+
+    # clk line 637 is applied between ring edges 148 and 149
+    model = CprModel(lanes=2)
+    model.run(scan_lines(clk_lines, 400, 637), ring_lines)
+    assert reset_edges(model.ring_trace) == list(range(140, 148)) + [149]

@@ -6,7 +6,13 @@ module cpr_tb;
   localparam int LANES = 2;
 
   localparam int DATA_BITS = 40 * LANES;
-  localparam int CLK_BITS = 2 * DATA_BITS + 7;
+  localparam int CLK_BITS = 2 * DATA_BITS + 8;
+  localparam int CLK_PRESENT = CLK_BITS - 1;
+  localparam int CLK_SCAN_MODE = CLK_BITS - 2;
+  localparam int CLK_RST_N = CLK_BITS - 3;
+  localparam int CLK_EQ_VALID = CLK_BITS - 4;
+  localparam int CLK_EQ_FRAME = CLK_BITS - 5;
+  localparam int CLK_EQ_DATA = CLK_BITS - 6;
   localparam int RING_BITS = 23;
   localparam int CLK_DEPTH = 65536;
   localparam int RING_DEPTH = 16384;
@@ -109,10 +115,11 @@ module cpr_tb;
   task automatic drive_clk();
     #0.235;
     for (int k = 0; k < clk_count; k++) begin
-      rst_n = clk_lines[k][CLK_BITS-2];
-      eq_valid = clk_lines[k][CLK_BITS-3];
-      eq_frame = clk_lines[k][CLK_BITS-4];
-      eq_data = clk_lines[k][CLK_BITS-5 -: DATA_BITS];
+      scan_mode = clk_lines[k][CLK_SCAN_MODE];
+      rst_n = clk_lines[k][CLK_RST_N];
+      eq_valid = clk_lines[k][CLK_EQ_VALID];
+      eq_frame = clk_lines[k][CLK_EQ_FRAME];
+      eq_data = clk_lines[k][CLK_EQ_DATA -: DATA_BITS];
       #0.935;
     end
   endtask
@@ -175,7 +182,7 @@ module cpr_tb;
         last_valid = k;
         valid_blocks++;
       end
-      track_load(k, line[CLK_BITS-2], line[CLK_BITS-3], dm_valid === 1'b1);
+      track_load(k, line[CLK_RST_N], line[CLK_EQ_VALID], dm_valid === 1'b1);
       if (k < clk_count - 1)
         #0.935;
     end
@@ -278,7 +285,7 @@ module cpr_tb;
       ring_lines[i] = '0;
     $readmemh({"tests/cases/", test_name, ".clk.hex"}, clk_lines);
     $readmemh({"tests/cases/", test_name, ".ring.hex"}, ring_lines);
-    while (clk_count < CLK_DEPTH && clk_lines[clk_count][CLK_BITS-1] === 1'b1)
+    while (clk_count < CLK_DEPTH && clk_lines[clk_count][CLK_PRESENT] === 1'b1)
       clk_count++;
     while (ring_count < RING_DEPTH && ring_lines[ring_count][RING_BITS-1] === 1'b1)
       ring_count++;

@@ -3,19 +3,22 @@
 import argparse
 import cmath
 import copy
+import itertools
 import math
 import random
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.append(str(ROOT))
 
-from model.cpr_model import CprModel  # noqa: E402
+from model.cpr_model import CprModel, cordic_phase, decide  # noqa: E402
 
 LANES = 2
 DATA_BITS = 40 * LANES
 CLK_PS = 935
+CLK_INPUT_LEAD_PS = 700
 RING_PS = 4000
 RING_FIRST_PS = 2003
 RST_CYCLES = 24
@@ -111,6 +114,8 @@ class Case:
         self.frame_chance = 0.0
         self.overrides = {}
         self.clk_resets = []
+        self.scan_windows = []
+        self.reading = False
         self.ring_rst_n = 1
         self.gap_junk = False
         self.valid_count = 0
@@ -134,6 +139,7 @@ class Case:
     def next_clk_line(self):
         k = len(self.clk_lines)
         rst_n = 0 if any(start <= k < end for start, end in self.clk_resets) else 1
+        scan_mode = 1 if any(start <= k < end for start, end in self.scan_windows) else 0
         valid = 1 if self.valid_pattern(self, k) else 0
         self.channel.step()
         if valid:
@@ -149,7 +155,7 @@ class Case:
                        for _ in range(2 * LANES)]
         else:
             frame, samples = self.last_block
-        self.clk_lines.append((rst_n, valid, frame, samples))
+        self.clk_lines.append((rst_n, valid, frame, samples, scan_mode))
         self.outputs = None
 
     # the model simulates only the ring edges that come before the last clk edge
@@ -162,8 +168,12 @@ class Case:
             self.ring_lines.append((self.ring_rst_n, 0, 0, 0))
             self.outputs = None
 
+    # with reading set, firmware reads the phases back to back while the traffic runs
     def run(self, cycles):
-        for _ in range(cycles):
+        end = len(self.clk_lines) + cycles
+        while self.reading and ring_time(len(self.ring_lines) + 11) <= clk_time(end - 1):
+            read_phases(self)
+        while len(self.clk_lines) < end:
             self.next_clk_line()
         self.pad_ring(self.now())
 
@@ -196,6 +206,15 @@ class Case:
         for k in range(start, min(start + cycles, len(self.clk_lines))):
             self.clk_lines[k] = (0,) + tuple(self.clk_lines[k][1:])
         self.clk_resets.append((start, start + cycles))
+        self.outputs = None
+        return start
+
+    def scan(self, start=None, cycles=1):
+        if start is None:
+            start = len(self.clk_lines)
+        for k in range(start, min(start + cycles, len(self.clk_lines))):
+            self.clk_lines[k] = tuple(self.clk_lines[k][:4]) + (1,)
+        self.scan_windows.append((start, start + cycles))
         self.outputs = None
         return start
 
@@ -248,6 +267,7 @@ class Case:
         twin.clk_lines = list(self.clk_lines)
         twin.ring_lines = list(self.ring_lines)
         twin.clk_resets = list(self.clk_resets)
+        twin.scan_windows = list(self.scan_windows)
         twin.overrides = dict(self.overrides)
         twin.checks = []
         twin.clk_checks = []
@@ -340,8 +360,8 @@ def pack(samples):
 
 
 def clk_word(line, out):
-    rst_n, valid, frame, samples = line
-    word = (1 << 3 | rst_n << 2 | valid << 1 | frame) << DATA_BITS | pack(samples)
+    rst_n, valid, frame, samples, scan_mode = line
+    word = (1 << 4 | scan_mode << 3 | rst_n << 2 | valid << 1 | frame) << DATA_BITS | pack(samples)
     word <<= 3 + DATA_BITS
     if out is not None:
         dm_valid, dm_frame, dm_samples = out
@@ -362,7 +382,7 @@ def ring_word(line, out):
 def write_case(case, outdir):
     clk_out, ring_out = case.finish()
     ring_count = len(ring_out)
-    digits = (2 * DATA_BITS + 7 + 3) // 4
+    digits = (2 * DATA_BITS + 8 + 3) // 4
     with open(outdir / f"{case.name}.clk.hex", "w") as handle:
         for line, out in zip(case.clk_lines, clk_out):
             handle.write(f"{clk_word(line, out):0{digits}x}\n")
@@ -406,9 +426,8 @@ def workload():
     case = Case("workload", 1)
     case.start()
     case.traffic("full")
-    while len(case.clk_lines) < WORKLOAD_CYCLES:
-        read_phases(case)
-        case.gap(40)
+    case.reading = True
+    case.run(WORKLOAD_CYCLES - len(case.clk_lines))
     return case
 
 
@@ -450,6 +469,7 @@ def irregular():
     case.frame_period = 1 << 30
     case.frame_chance = 0.08
     case.start()
+    case.reading = True
     case.configure({WINDOW: 5})
     case.burst = True
 
@@ -462,6 +482,17 @@ def irregular():
     case.run(1200)
     case.configure({WINDOW: 12})
     case.run(1200)
+
+    # the window empties while the phases are read
+    case.traffic("idle")
+    case.run(200)
+
+    # pairs of single blocks, so that each entry is once the last one left
+    case.configure({WINDOW: 16})
+    for spacing in range(1, 16):
+        first = len(case.clk_lines) + 2
+        case.traffic(lambda case, k, first=first, spacing=spacing: k in (first, first + spacing))
+        case.run(100)
     return case
 
 
@@ -560,6 +591,11 @@ def ring():
     case.write(COMMIT, 0xFE)
     status = case.value(case.read(STATUS))
     assert not status & BUSY, "a commit without bit 0 started"
+    case.commit()
+    case.write(0x20, 0x5A)
+    status = case.value(case.read(STATUS))
+    assert status & (BUSY | DROPPED) == BUSY, f"write to 0x20 while busy gave STATUS 0x{status:02x}"
+    case.wait_idle()
     case.write(3, 0x21)
     case.write(COMMIT, 0x03)
     shadow[3] = 0x21
@@ -641,6 +677,7 @@ def toggle(case, index, registers):
 def commit():
     case = Case("commit", 6)
     case.start()
+    case.reading = True
     case.traffic("full")
     case.run(200)
 
@@ -689,6 +726,7 @@ def commit():
 def reset_clk():
     case = Case("reset_clk", 7)
     case.start()
+    case.reading = True
     case.traffic("full")
     case.run(200)
 
@@ -733,6 +771,7 @@ def reset_clk():
 def reset_ring():
     case = Case("reset_ring", 8)
     case.start()
+    case.reading = True
     case.traffic("full")
     case.run(200)
     tuned = {address: case.rng.randrange(256) for address in range(WINDOW)}
@@ -790,6 +829,7 @@ def reset_ring():
 def reset_both():
     case = Case("reset_both", 9)
     case.start()
+    case.reading = True
     case.traffic("full")
     case.run(200)
     for trial in range(4):
@@ -848,10 +888,52 @@ def numeric_blocks(cos, sin):
     return [ties, edges, small, corners, axes]
 
 
+# Smoothed CORDIC inputs on which y comes within one of zero after micro-rotation 7
+# or 8. An x that is a few LSBs off, from the carry-save adders of stage 4, then
+# turns the later rotations and the phase.
+LATE_TURN_VECTORS = ((2020, 46), (2099, 55), (2367, 164), (2447, 170), (2486, 163), (2563, 167))
+
+
+# a block whose correlation is target when it is sliced with the estimate (256, 0)
+def correlated_block(target_i, target_q):
+    threshold = 256
+
+    # lanes with I = Q correlate to a real 2k * d
+    real = {}
+    for k in range(-512, 512):
+        real.setdefault(2 * k * decide(k, threshold), k)
+
+    for d_i, d_q in itertools.product((-3, -1, 1, 3), repeat=2):
+        for r_i in range(-512, 512):
+            if (target_q + r_i * d_q) % d_i:
+                continue
+            r_q = (target_q + r_i * d_q) // d_i
+            if not -512 <= r_q < 512 or (decide(r_i, threshold), decide(r_q, threshold)) != (d_i, d_q):
+                continue
+            rest = target_i - (r_i * d_i + r_q * d_q)
+            for first, second in itertools.product(real, repeat=2):
+                third = rest - first - second
+                if third in real:
+                    return [(real[v], real[v]) for v in (first, second, third)] + [(r_i, r_q)] + [(0, 0)] * (2 * LANES - 4)
+    raise AssertionError(f"no block correlates to ({target_i}, {target_q})")
+
+
 def numeric_case(final=None):
     case = Case("numeric", 10)
     case.channel = Channel(case.rng, noise=0.0, linewidth=0.0, offset=0.0)
     case.start()
+
+    # late turns of the smoothed CORDIC, on pilot blocks that hold the causal phase at 0
+    case.configure({0: 128, **{address: 0 for address in range(1, WINDOW)}, WINDOW: 1})
+    case.traffic("full")
+    case.run(40)
+    turns = []
+    for x, y in LATE_TURN_VECTORS:
+        block = len(case.clk_lines) + 5
+        case.overrides[block] = correlated_block(2 * x, 2 * y)
+        turns.append((block, cordic_phase(x, y)))
+        case.run(30)
+    case.configure({WINDOW: 16})
     case.configure({0: 0, **{address: 40 for address in range(1, WINDOW)}})
     case.traffic("full")
     case.run(100)
@@ -893,12 +975,12 @@ def numeric_case(final=None):
         case.channel.offset = 0.0
         case.channel.phase = round(case.channel.phase / (math.pi / 2)) * (math.pi / 2)
         case.run(100)
-    return case, designated
+    return case, designated, turns
 
 
 @test
 def numeric():
-    probe, designated = numeric_case()
+    probe, designated, _ = numeric_case()
     clk_out = probe.simulate()[0]
     final = []
     estimates = []
@@ -908,12 +990,16 @@ def numeric():
         assert samples[1] == (sin, cos), f"numeric: probe of block {block} gave {samples}"
         estimates.append((cos, sin))
         final.append(numeric_blocks(cos, sin)[len(final)])
-    case, _ = numeric_case(final)
+    case, _, turns = numeric_case(final)
     clk_out = case.simulate()[0]
     for block, (cos, sin), samples in zip(designated, estimates, final):
         expected = [derotate(sample, cos, sin) for sample in samples]
         got = clk_out[block + LATENCY][2]
         assert got == expected, f"numeric: block {block} gave {got}, expected {expected} with ({cos}, {sin})"
+    for block, phase in turns:
+        assert case.trace[block]["est"] == (256, 0), f"numeric: block {block} met the estimate {case.trace[block]['est']}"
+        got = case.trace[block + LATENCY]["out_phase"]
+        assert got == phase, f"numeric: late-turn block {block} has the smoothed phase {got}, expected {phase}"
     assert any(entry["S"] == (0, 0) and entry["A"] for entry in case.trace), "numeric: no zero correlation sum"
     for key in ("causal_phase", "smooth_phase"):
         phases = [entry[key] for entry in case.trace if entry["known"] and not entry["rst"]]
@@ -926,6 +1012,7 @@ def loop_case(stepped):
     case = Case("loop", 11)
     case.channel = Channel(case.rng, noise=8.0, linewidth=0.0, offset=0.0)
     case.start()
+    case.reading = True
     case.traffic("full")
     steps = []
     for index, (window, angle) in enumerate(((1, 0.4), (16, -0.3), (7, 0.35), (2, -0.4), (16, 0.25))):
@@ -952,15 +1039,150 @@ def loop():
     return runs[-1]
 
 
+# clk line in force at a ring edge, whose rst_n a bypassed synchroniser passes on at once
+def clk_line_at(edge):
+    return (ring_time(edge) - CLK_PS + CLK_INPUT_LEAD_PS) // CLK_PS
+
+
+def bypass_seen(case, clk_lines, ring_beats):
+    normal = case.fork()
+    normal.clk_lines = [tuple(line[:4]) + (0,) for line in case.clk_lines]
+    clk_normal, ring_normal = normal.simulate()
+    clk_scan, ring_scan = case.simulate()
+    for line in clk_lines:
+        assert clk_scan[line] is not None and clk_scan[line] != clk_normal[line], \
+            f"{case.name}: clk line {line} gives {clk_scan[line]} with and without scan_mode"
+    for beat in ring_beats:
+        assert ring_scan[beat] is not None and ring_scan[beat] != ring_normal[beat], \
+            f"{case.name}: ring line {beat} gives {ring_scan[beat]} with and without scan_mode"
+
+
+@test
+def scan_reset():
+    case = Case("scan_reset", 12)
+    case.start()
+    case.reading = True
+    case.traffic("full")
+    case.run(200)
+    tuned = {address: case.rng.randrange(256) for address in range(WINDOW)}
+    tuned.update({WINDOW: 5, SLICE_LEVEL: 126})
+    case.configure(tuned)
+    case.run(100)
+    clk_shown = []
+    ring_shown = []
+
+    # scan_mode alone
+    case.scan(cycles=150)
+    case.run(200)
+
+    # clk reset in scan_mode, STATUS read on the ring edges that see it start and end
+    case.scan(cycles=RST_CYCLES + 200)
+    case.run(40)
+    edge = len(case.ring_lines)
+    start = clk_line_at(edge)
+    release_edge = next(e for e in range(edge, edge + 20) if clk_line_at(e) >= start + RST_CYCLES)
+    release = clk_line_at(release_edge)
+    case.clk_reset(start, release - start)
+    beat = case.read(STATUS)
+    assert case.value(beat) & COMPUTE_RESET, f"STATUS 0x{case.value(beat):02x} as a bypassed clk reset starts"
+    ring_shown.append(beat)
+    case.gap(release_edge - len(case.ring_lines))
+    beat = case.read(STATUS)
+    assert not case.value(beat) & COMPUTE_RESET, f"STATUS 0x{case.value(beat):02x} as a bypassed clk reset ends"
+    ring_shown.append(beat)
+    case.run(100)
+    case.expect_clk(start, 0, "dm_valid on the first edge of a bypassed clk reset")
+    case.expect_clk(release + LATENCY, 1, "block on the first edge after a bypassed clk reset")
+    clk_shown += [start, start + 1, release + LATENCY]
+
+    # ring reset in scan_mode, cutting a read, and a read on the first edge after it
+    case.scan(cycles=200)
+    case.run(40)
+    header = case.read(STATUS) - 2
+    case.ring_reset(header + 1)
+    case.expect(header + 1, (0, 0, 0), "address beat on the first edge of a bypassed ring reset")
+    case.expect(header + 2, (0, 0, 0), "data beat on the second edge of a bypassed ring reset")
+    beats = read_phases(case)
+    for beat, address in zip(beats, (CAUSAL_LOW, CAUSAL_HIGH, SMOOTH_LOW, SMOOTH_HIGH)):
+        case.expect(beat, (1, 0, 0), f"read of 0x{address:02x} before the first snapshot")
+    ring_shown += [header + 1, header + 2, beats[0] - 2]
+    status = case.value(case.read(STATUS))
+    assert status & SHADOW_DEFAULT, f"STATUS 0x{status:02x} after a bypassed ring reset"
+    status = case.configure(tuned)
+    assert not status & SHADOW_DEFAULT, f"STATUS 0x{status:02x} after the rewrite"
+    case.run(100)
+
+    # scan_mode rising inside a clk reset and falling on the edge after its release,
+    # which leaves one edge out of reset that only a ring edge in that cycle can see
+    edge = len(case.ring_lines) + 8
+    start = case.clk_reset(clk_line_at(edge) - RST_CYCLES)
+    case.scan(start + 10, RST_CYCLES - 9)
+    case.gap(edge - len(case.ring_lines))
+    beat = case.read(STATUS)
+    assert not case.value(beat) & COMPUTE_RESET, f"STATUS 0x{case.value(beat):02x} on the edge between the resets"
+    ring_shown.append(beat)
+    case.run(RST_CYCLES + 100)
+    case.expect_clk(start + RST_CYCLES + LATENCY, 0, "block dropped by the reset that returns")
+    case.expect_clk(start + RST_CYCLES + 2 + LATENCY, 1, "block after the reset that returns")
+
+    # scan_mode falling inside a ring reset that cuts a read
+    header = case.read(STATUS) - 2
+    case.scan(clk_line_at(header) - 20, clk_line_at(header + 4) - clk_line_at(header) + 20)
+    case.ring_reset(header + 1)
+    case.gap(2)
+    case.write(WINDOW, 7)
+    case.expect_read(WINDOW, 7, "write two ring edges after a ring reset")
+    ring_shown += [header + 1, header + 2]
+    case.configure(tuned)
+    case.run(100)
+
+    # both resets together in scan_mode, at their minimum length
+    for trial in range(2):
+        case.scan(cycles=RST_CYCLES + 120)
+        start = case.clk_reset()
+        ring_start = case.ring_reset()
+        case.beat(1, 1, OP_READ << 6)
+        case.beat(1, 0, STATUS)
+        beat = case.beat(1, 0, 0)
+        case.expect(ring_start + RING_RST_CYCLES, (1, 1, OP_DONE << 6), "header on the first edge after both resets")
+        assert case.value(beat) & SHADOW_DEFAULT, f"STATUS 0x{case.value(beat):02x} after both resets"
+        case.run(120)
+        case.expect_clk(start + RST_CYCLES + LATENCY, 1, "block on the first edge after both resets")
+        clk_shown.append(start + RST_CYCLES + LATENCY)
+        ring_shown += [ring_start + RING_RST_CYCLES, beat]
+        case.configure(tuned)
+        case.run(60 + trial)
+
+    bypass_seen(case, clk_shown, ring_shown)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="tests to build (default: all)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--check", action="store_true", help="compare with the files in --out, write nothing")
     args = parser.parse_args()
     outdir = Path(args.out)
-    outdir.mkdir(parents=True, exist_ok=True)
-    for name in args.names or list(TESTS):
-        write_case(TESTS[name](), outdir)
+    names = args.names or list(TESTS)
+    if not args.check:
+        outdir.mkdir(parents=True, exist_ok=True)
+        for name in names:
+            write_case(TESTS[name](), outdir)
+        return
+
+    stale = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in names:
+            write_case(TESTS[name](), Path(scratch))
+        for fresh in sorted(Path(scratch).iterdir()):
+            kept = outdir / fresh.name
+            if not kept.is_file() or kept.read_bytes() != fresh.read_bytes():
+                stale.append(fresh.name)
+    if stale:
+        print(f"out of date in {outdir}: {' '.join(stale)}")
+        sys.exit(1)
+    print(f"{len(names)} tests match {outdir}")
 
 
 if __name__ == "__main__":
