@@ -253,11 +253,8 @@ module cpr #(
 
   // smoothing filter, cycles 15 to 18
   logic                f_valid;
-  // the smoothed CORDIC takes F >>> 8
-  // verilator lint_off UNUSEDSIGNAL
-  logic [CW+11:0]      f_i;
-  logic [CW+11:0]      f_q;
-  // verilator lint_on UNUSEDSIGNAL
+  logic [SW-1:0]       f_i;
+  logic [SW-1:0]       f_q;
 
   cpr_wiener #(
     .CW(CW)
@@ -288,8 +285,8 @@ module cpr #(
     .test_enable  (scan_en),
     .in_changed   (f_valid),
     .in_keep      (1'b1),
-    .in_x         (f_i[CW+11:8]),
-    .in_y         (f_q[CW+11:8]),
+    .in_x         (f_i),
+    .in_y         (f_q),
     .phase        (smooth_phase),
     .phase_changed(smooth_changed)
   );
@@ -324,15 +321,41 @@ module cpr #(
     .rd_data    (rd_data)
   );
 
-  // final derotation, cycles 26 to 28
+  // final estimate, cycle 26
+  // The lanes of one polarization sit in neighbouring row bands, so each
+  // polarization shares one estimate register to keep the compute flops
+  // within eight scan chains of under 500.
+  logic              final_est_clk;
+  logic signed [9:0] final_cos_x;
+  logic signed [9:0] final_sin_x;
+  logic signed [9:0] final_cos_y;
+  logic signed [9:0] final_sin_y;
+
+  cpr_cg u_cg_final_est (
+    .clk        (clk),
+    .enable     (smooth_valid),
+    .test_enable(scan_en),
+    .gated_clk  (final_est_clk)
+  );
+
+  always_ff @(posedge final_est_clk) begin
+    final_cos_x <= smooth_cos;
+    final_sin_x <= smooth_sin;
+    final_cos_y <= smooth_cos;
+    final_sin_y <= smooth_sin;
+  end
+
+  // final derotation, cycles 27 and 28
   logic [40*LANES-1:0] final_result;
 
-  cpr_derot u_derot_final [2*LANES-1:0] (
+  cpr_derot #(
+    .OWN_ESTIMATE(1'b0)
+  ) u_derot_final [2*LANES-1:0] (
     .clk         (clk),
     .test_enable (scan_en),
     .est_load    (smooth_valid),
-    .est_cos     (smooth_cos),
-    .est_sin     (smooth_sin),
+    .est_cos     ({{LANES{final_cos_y}}, {LANES{final_cos_x}}}),
+    .est_sin     ({{LANES{final_sin_y}}, {LANES{final_sin_x}}}),
     .sample_valid(rd_valid),
     .sample      (rd_data),
     .result      (final_result)

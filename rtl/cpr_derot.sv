@@ -1,4 +1,6 @@
-module cpr_derot (
+module cpr_derot #(
+  parameter bit OWN_ESTIMATE = 1'b1
+) (
   input  logic              clk,
   input  logic              test_enable,
   input  logic              est_load,
@@ -9,21 +11,32 @@ module cpr_derot (
   output logic [19:0]       result
 );
 
-  // estimate register
-  logic              est_clk;
+  // estimate register, or a register shared with other lanes
   logic signed [9:0] cos_q;
   logic signed [9:0] sin_q;
 
-  cpr_cg u_cg_est (
-    .clk        (clk),
-    .enable     (est_load),
-    .test_enable(test_enable),
-    .gated_clk  (est_clk)
-  );
+  if (OWN_ESTIMATE) begin : gen_estimate
+    logic est_clk;
 
-  always_ff @(posedge est_clk) begin
-    cos_q <= est_cos;
-    sin_q <= est_sin;
+    cpr_cg u_cg_est (
+      .clk        (clk),
+      .enable     (est_load),
+      .test_enable(test_enable),
+      .gated_clk  (est_clk)
+    );
+
+    always_ff @(posedge est_clk) begin
+      cos_q <= est_cos;
+      sin_q <= est_sin;
+    end
+  end else begin : gen_shared
+    // verilator lint_off UNUSEDSIGNAL
+    logic unused_load;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign unused_load = est_load;
+    assign cos_q       = est_cos;
+    assign sin_q       = est_sin;
   end
 
   // products

@@ -9,8 +9,8 @@ module cpr_wiener #(
   input  logic [20:0]      hist_valid,
   input  logic [87:0]      weights,
   output logic             f_valid,
-  output logic [CW+11:0]   f_i,
-  output logic [CW+11:0]   f_q
+  output logic [CW+3:0]    f_i,
+  output logic [CW+3:0]    f_q
 );
 
   localparam int TAPS = 11;
@@ -225,9 +225,18 @@ module cpr_wiener #(
     .gated_clk  (sum_clk)
   );
 
+  // only F >>> 8 is registered, because the smoothed CORDIC reads nothing below bit 8
+  // verilator lint_off UNUSEDSIGNAL
+  logic [CW+11:0] total_i;
+  logic [CW+11:0] total_q;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign total_i = first_partial_i + second_partial_i;
+  assign total_q = first_partial_q + second_partial_q;
+
   always_ff @(posedge sum_clk) begin
-    f_i <= first_partial_i + second_partial_i;
-    f_q <= first_partial_q + second_partial_q;
+    f_i <= total_i[CW+11:8];
+    f_q <= total_q[CW+11:8];
   end
 
 endmodule
