@@ -1,0 +1,34 @@
+SIGNOFF_CONFIG := signoff/cpr.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci cases model-test bench functional early signoff clean
+
+all: ci
+
+include mk/flow.mk
+
+# reference model and generated cases
+model-test:
+	python3 -m pytest model -q -p no:cacheprovider
+
+cases:
+	python3 tests/gen_cases.py
+
+cases-check:
+	python3 tests/gen_cases.py --check
+
+# sign-off, by group
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+functional:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/functional
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# continuous integration: function, then the flow through global placement
+ci: model-test functional place check-floorplan check-floorplan-bad early
+
+clean:
+	rm -rf build/signoff build/flow

@@ -1,0 +1,8 @@
+# constraints on the built tree
+# The port delays count from the mean clock arrival at the registers, which exists only now, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+source $::env(CPR_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,65 @@
+export CPR_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export CPR_FLOW := $(CPR_HOME)/flow
+
+export DESIGN_NAME = cpr
+export DESIGN_NICKNAME = cpr
+export PLATFORM = asap7
+
+# sources
+CPR_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPR_HOME)/design.json)
+export VERILOG_FILES ?= $(addprefix $(CPR_HOME)/,$(CPR_RTL))
+export SDC_FILE = $(CPR_FLOW)/cpr.sdc
+export CPR_SDC = $(CPR_FLOW)/cpr.sdc
+export CPR_CONSTRAINTS = $(CPR_HOME)/constraints
+
+# macro
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners and thresholds
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 935
+export ADDER_MAP_FILE =
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# the cos/sin quarter-wave tables are 256 x 18 ROMs, mapped to logic
+export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_CANONICALIZE_TCL = $(CPR_FLOW)/synth_keep.tcl
+export POST_SYNTH_TCL = $(CPR_FLOW)/scan_swap.tcl
+
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = $(CPR_FLOW)/floorplan.tcl
+# 1 makes the data-flow regions binding in global placement
+export CPR_REGIONS ?= 0
+export IO_CONSTRAINTS = $(CPR_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(CPR_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(CPR_FLOW)/pdn_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(CPR_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(CPR_FLOW)/place_check.tcl
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CPR_FLOW)/clock.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(CPR_FLOW)/eco.tcl

@@ -1,0 +1,95 @@
+source $::env(CPR_FLOW)/setup.tcl
+source $::env(CPR_FLOW)/strict.tcl
+
+set block [ord::get_db_block]
+
+proc cpr_clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set input [$source findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$source findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    utl::error FLW 950 "[$inst getName] has a clock that reaches no port"
+}
+
+proc cpr_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order a chain up the west half of its flops and back down the east half,
+# so that it starts and ends at the south edge.
+proc cpr_loop_order {flops} {
+    set placed [lmap inst $flops {list $inst {*}[cpr_centre $inst]}]
+    set placed [lsort -integer -index 1 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set west [lsort -integer -index 2 [lrange $placed 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $placed $half end]]
+    return [lmap item [concat $west $east] {lindex $item 0}]
+}
+
+# scan flops by clock
+set domains [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend domains [cpr_clock_port $inst] $inst
+}
+
+# chains
+# Eight chains share the compute flops in slices from west to east, each the
+# same length, and the ring flops make the ninth chain.
+set flops [lmap inst [dict get $domains clk] {list $inst [lindex [cpr_centre $inst] 0]}]
+set flops [lmap item [lsort -integer -index 1 $flops] {lindex $item 0}]
+set chains {}
+set count [llength $flops]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set first [expr {$chain * $count / 8}]
+    set last [expr {($chain + 1) * $count / 8 - 1}]
+    lappend chains [cpr_loop_order [lrange $flops $first $last]]
+}
+lappend chains [cpr_loop_order [dict get $domains ring_clk]]
+
+# stitching
+set chain 0
+foreach members $chains {
+    set net [cpr_port_net "scan_in\[$chain\]"]
+    foreach inst $members {
+        set input [$inst findITerm SI]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_q_[$inst getId]"]
+            $output connect $net
+        }
+    }
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    if {$old ne "NULL" && $old ne $net} {
+        $port disconnect
+        set driver [$old getFirstOutput]
+        if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 && $driver ne "NULL"} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old
+        }
+    }
+    $port connect $net
+    utl::info FLW 951 "scan chain $chain: [llength $members] flops"
+    incr chain
+}
+
+cpr_check_timing "global placement"
