@@ -159,3 +159,19 @@ specification allows can change an output with them. The text is the one that th
        third. The last load that can still see the commit request happens
        on the second ``clk`` edge after the request falls, less than one
        ring cycle later, so it never sees the shadows change.
+   * - ``rtl/cpr_ring.sv:265: 'ring_rst && ring_rst_delayed' inverted, in
+       the logic of u_ring.shadow_clear``
+     - The shadow set then clears on the first two edges after the reset
+       ends instead of during it. A write needs three beats, so its data
+       lands on the third edge after the reset at the earliest, and a load
+       on the compute side has ended long before a reset of minimum length
+       is over. No read, write or load sees the late clear.
+   * - ``rtl/cpr_dl_ram.sv:41: the value after 'if (rst) begin' stuck at 1,
+       in the logic of u_delay.gen_ram[2].u_ram.write_enable``
+     - The macro writes during reset and on the first edge after it. The
+       write address and data registers load only with a valid block, so the
+       write repeats the held word at the held address.
+   * - ``rtl/cpr_dl_ram.sv:41: bit 0 of a constant inverted in 'if (rst)
+       begin', in the logic of u_delay.gen_ram[2].u_ram.read_enable``
+     - The macro reads during reset and on the first edge after it. Reset
+       clears the 23-stage valid delay, so no output uses that read.

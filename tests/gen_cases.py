@@ -858,6 +858,7 @@ def reset_both():
 
 
 PROBE = [(256, 0), (0, 256), (256, 0), (0, 256)]
+PROBED_BLOCKS = 11
 
 
 # a sample whose derotation on one axis is exactly target before rounding
@@ -885,7 +886,98 @@ def numeric_blocks(cos, sin):
              solve(cos, sin, half, 1), solve(cos, sin, -half, 1)]
     corners = [(511, 511), (-512, -512), (511, -512), (-512, 511)]
     axes = [(-512, 0), (0, -512), (511, 0), (0, 511)]
-    return [ties, edges, small, corners, axes]
+    return [ties, edges, small, corners, axes] + final_tie_blocks(cos, sin)
+
+
+# ties of both signs in every lane and on both axes, with low byte 0x80 or 0x88
+def final_tie_blocks(cos, sin):
+    blocks = []
+    for axis in (0, 1):
+        for shift in range(3):
+            block = []
+            for lane in range(2 * LANES):
+                size = 256 * (70 * lane + 40)
+                target = (size + 128, -size - 128, -size - 120)[(lane + shift) % 3]
+                block.append(solve(cos, sin, target, axis))
+            blocks.append(block)
+    return blocks
+
+
+THRESHOLD = 2 * DEFAULTS[SLICE_LEVEL]
+OWN_WEIGHT = 128
+
+
+# Derotated sums on which the other rounding moves y across a slicer threshold.
+# The last two have low byte 0x88 and are not ties, but a rounding that reads bit 3
+# wrongly takes them for one.
+def threshold_ties(threshold):
+    level = 256 * threshold
+    return (level - 128, -level - 128, -128, -level - 120, -120)
+
+
+def derotated_sums(sample, cos, sin):
+    i, q = sample
+    return (i * cos + q * sin, q * cos - i * sin)
+
+
+def other_rounding(value):
+    low = value >> 8
+    return low + 1 if rnd8(value) == low else low
+
+
+def tentative_correlation(samples, estimate, flipped=None):
+    total_i = total_q = 0
+    for lane, sample in enumerate(samples):
+        sums = derotated_sums(sample, *estimate)
+        y = [clamp10(rnd8(value)) for value in sums]
+        if flipped and flipped[0] == lane:
+            y[flipped[1]] = clamp10(other_rounding(sums[flipped[1]]))
+        d_i, d_q = decide(y[0], THRESHOLD), decide(y[1], THRESHOLD)
+        r_i, r_q = sample
+        total_i += r_i * d_i + r_q * d_q
+        total_q += r_q * d_i - r_i * d_q
+    return total_i, total_q
+
+
+# smoothed phase of a block when only WEIGHT0 is set
+def own_phase(correlation):
+    return cordic_phase(*(OWN_WEIGHT * part >> 8 for part in correlation))
+
+
+# phase steps that the other rounding in each lane moves the block's own phase
+def rounding_moves(samples, estimate, axis):
+    phase = own_phase(tentative_correlation(samples, estimate))
+    moves = []
+    for lane in range(2 * LANES):
+        moved = own_phase(tentative_correlation(samples, estimate, (lane, axis)))
+        moves.append(abs((moved - phase + 512) % 1024 - 512))
+    return moves
+
+
+def tie_candidates(cos, sin, target, axis):
+    first_weight, second_weight = (cos, sin) if axis == 0 else (-sin, cos)
+    found = []
+    if not first_weight or not second_weight:
+        return found
+    for first in range(-512, 512):
+        rest = target - first * first_weight
+        if rest % second_weight == 0 and -512 <= rest // second_weight <= 511:
+            found.append((first, rest // second_weight))
+    return sorted(found, key=lambda sample: -abs(complex(*sample)))[:4]
+
+
+# Every lane of the block sits on a threshold tie of the tentative derotator, and
+# the other rounding in any one lane moves the block's own phase. The largest
+# samples are tried first because they move the correlation most.
+def threshold_tie_block(estimate, axis, shift):
+    ties = threshold_ties(THRESHOLD)
+    options = [tie_candidates(*estimate, ties[(lane + shift) % len(ties)], axis) for lane in range(2 * LANES)]
+    best, margin = None, 0
+    for samples in itertools.product(*options):
+        least = min(rounding_moves(samples, estimate, axis))
+        if least > margin:
+            best, margin = list(samples), least
+    return best
 
 
 # Smoothed CORDIC inputs on which y comes within one of zero after micro-rotation 7
@@ -924,7 +1016,7 @@ def numeric_case(final=None):
     case.start()
 
     # late turns of the smoothed CORDIC, on pilot blocks that hold the causal phase at 0
-    case.configure({0: 128, **{address: 0 for address in range(1, WINDOW)}, WINDOW: 1})
+    case.configure({0: OWN_WEIGHT, **{address: 0 for address in range(1, WINDOW)}, WINDOW: 1})
     case.traffic("full")
     case.run(40)
     turns = []
@@ -933,6 +1025,21 @@ def numeric_case(final=None):
         case.overrides[block] = correlated_block(2 * x, 2 * y)
         turns.append((block, cordic_phase(x, y)))
         case.run(30)
+
+    # threshold ties of the tentative derotators, designed on the estimate that each block meets
+    case.channel.phase = 0.15
+    case.run(30)
+    tentative = []
+    for axis in (0, 1):
+        for shift in range(len(threshold_ties(THRESHOLD))):
+            case.simulate()
+            estimate = case.trace[-1]["table"]
+            samples = threshold_tie_block(estimate, axis, shift)
+            assert samples, f"numeric: no threshold ties with the estimate {estimate}"
+            tentative.append((len(case.clk_lines), estimate, axis, samples))
+            case.overrides[len(case.clk_lines)] = samples
+            case.run(16)
+    case.channel.phase = 0.0
     case.configure({WINDOW: 16})
     case.configure({0: 0, **{address: 40 for address in range(1, WINDOW)}})
     case.traffic("full")
@@ -945,7 +1052,7 @@ def numeric_case(final=None):
 
     # probed blocks, whose own correlation has weight zero
     designated = []
-    for index in range(5):
+    for index in range(PROBED_BLOCKS):
         block = len(case.clk_lines) + 5
         designated.append(block)
         case.overrides[block] = final[index] if final else PROBE
@@ -975,12 +1082,12 @@ def numeric_case(final=None):
         case.channel.offset = 0.0
         case.channel.phase = round(case.channel.phase / (math.pi / 2)) * (math.pi / 2)
         case.run(100)
-    return case, designated, turns
+    return case, designated, turns, tentative
 
 
 @test
 def numeric():
-    probe, designated, _ = numeric_case()
+    probe, designated, _, _ = numeric_case()
     clk_out = probe.simulate()[0]
     final = []
     estimates = []
@@ -990,12 +1097,21 @@ def numeric():
         assert samples[1] == (sin, cos), f"numeric: probe of block {block} gave {samples}"
         estimates.append((cos, sin))
         final.append(numeric_blocks(cos, sin)[len(final)])
-    case, _, turns = numeric_case(final)
+    case, _, turns, tentative = numeric_case(final)
     clk_out = case.simulate()[0]
     for block, (cos, sin), samples in zip(designated, estimates, final):
         expected = [derotate(sample, cos, sin) for sample in samples]
         got = clk_out[block + LATENCY][2]
         assert got == expected, f"numeric: block {block} gave {got}, expected {expected} with ({cos}, {sin})"
+    for block, estimate, axis, samples in tentative:
+        assert case.trace[block]["est"] == estimate, f"numeric: tie block {block} met {case.trace[block]['est']}"
+        for sample in samples:
+            value = derotated_sums(sample, *estimate)[axis]
+            assert value in threshold_ties(THRESHOLD), f"numeric: tie block {block} sums to {value}"
+            assert decide(rnd8(value), THRESHOLD) != decide(other_rounding(value), THRESHOLD)
+        got = case.trace[block + LATENCY]["out_phase"]
+        assert got == own_phase(tentative_correlation(samples, estimate)), f"numeric: tie block {block} has the phase {got}"
+        assert min(rounding_moves(samples, estimate, axis)) > 0, f"numeric: a tie of block {block} moves nothing"
     for block, phase in turns:
         assert case.trace[block]["est"] == (256, 0), f"numeric: block {block} met the estimate {case.trace[block]['est']}"
         got = case.trace[block + LATENCY]["out_phase"]
