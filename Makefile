@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/cpr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases model-test bench functional early signoff clean
+.PHONY: all ci cases cases-check model-test bench functional early signoff clean layout-image
 
 all: ci
 
@@ -32,3 +32,11 @@ ci: model-test functional place check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/signoff build/flow
+
+# layout picture for the README and the run records
+IMAGE_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.odb))
+
+layout-image:
+	IMAGE_DB=$(IMAGE_DB) IMAGE_FILE=$(CURDIR)/build/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/layout_image.tcl
+	convert build/layout.png -resize 640x -colors 16 -strip PNG8:runs/layout.png

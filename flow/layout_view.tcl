@@ -1,0 +1,9 @@
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -resolution [expr {$height / 600}] $::env(IMAGE_FILE)

@@ -1,0 +1,58 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 28 ps uncertainty; before the clock tree the
+clocks are ideal and parasitics are estimated from placement. The macro
+timing rests on the typical-only view, so every figure is an estimate until
+sign-off timing. ``layout.png`` is written by ``make layout-image`` from the
+latest placed or final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - r01
+     - 4a8a7b6
+     - 2
+     - detailed placement
+     - -14.3
+     - -77.0
+     - -16.8 (FF, before the tree)
+     - not routed
+     - not routed
+     - 74,929
+     - 9,402
+   * - r02
+     - 4a8a7b6
+     - 1
+     - detailed placement
+     - -17.1
+     - -39.0
+     - not read
+     - not routed
+     - not routed
+     - 58,281
+     - not read
+   * - r03
+     - bf32725
+     - 2
+     - detailed placement
+     - -1.7
+     - -3.6
+     - not read
+     - not routed
+     - not routed
+     - 75,324
+     - not read
