@@ -40,3 +40,4 @@ layout-image:
 	IMAGE_DB=$(IMAGE_DB) IMAGE_FILE=$(CURDIR)/build/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/layout_image.tcl
 	convert build/layout.png -resize 640x -colors 16 -strip PNG8:runs/layout.png
+	convert build/layout_congestion.png -resize 640x -colors 32 -strip PNG8:runs/congestion.png

@@ -59,3 +59,13 @@ enough::
 The recovery has been tried on the placed database only. The flow must run
 it again after the repairs that follow the clock tree and routing, since
 those add cells; that is not wired in yet.
+
+Placement readings
+==================
+
+``runs/layout.png`` shows the placed cells and ``runs/congestion.png`` the
+estimated routing congestion (RUDY) of this placement. The macro column sits
+at 75 to 80% of the width with its pin channels to the east. Congestion is
+40 to 80% over most of the core, with one warmer area in the northwest
+quadrant where the history and the running sum meet the input band. Global
+routing has not run yet, so no overflow figure exists.
