@@ -261,6 +261,7 @@ For the block whose correlation sits in ``h[10]``, the filter forms::
 ``wk`` is the 8-bit unsigned ``WEIGHTk``. An invalid entry is forced to zero
 at the pre-adder inputs. The pair sums, the products and a two-level adder
 tree are registered, and the smoothed CORDIC takes ``(F_I >>> 8, F_Q >>> 8)``.
+Only those bits of ``F`` are registered.
 The smoothed path runs only for valid blocks and has no hold rule. A zero
 vector gives phase zero, which it meets only when every weight on the valid
 entries of its window is zero.
@@ -333,7 +334,7 @@ below is one register bank.
    * - 13
      - products of block n+12
      - 26
-     - final estimate register, read data register
+     - final estimate register (one for each polarization), read data register
    * -
      -
      - 27
