@@ -1,10 +1,14 @@
 include = "signoff/cpr.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/asap7/cpr/base"
+odb = "6_final.odb"
+
 [files]
-synth = "build/flow/results/asap7/cpr/base/1_synth.v"
-odb = "build/flow/results/asap7/cpr/base/6_final.odb"
-gds = "build/flow/results/asap7/cpr/base/6_final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/$odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -26,3 +30,30 @@ reason = "scan chains are stitched after placement; functional mode holds the sc
 
 [power]
 workload = "test=workload"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.commit_request", "u_cfg_xfer.status_request"]
+reason = "ring-side requests of the commit and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.commit_acknowledge", "u_cfg_xfer.status_acknowledge", "u_rst_sync.stage2"]
+reason = "compute-side acknowledges and the compute reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.gen_weight*", "u_ring.shadow_window", "u_ring.shadow_slice"]
+reason = "the shadow set is held while the commit request is high and is loaded only on the edge after the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_xfer.snapshot_causal", "u_cfg_xfer.snapshot_smooth", "u_cfg_xfer.snapshot_active_default"]
+reason = "the snapshot is held while the status acknowledge is high and is copied only when the synchronised acknowledge is high"
