@@ -545,6 +545,77 @@ the final netlist at the typical corner with the activity of the testbench's
 full, partial and idle runs. At most 25% of cells are SLVT. LVT gives the
 flip-flops and clock buffers.
 
+Floorplan
+=========
+
+The outline is a rectangle of aspect 1.5:1, wide east-west, sized from the
+synthesized cell area at a starting utilization of 54% (standard cells and
+macros over the core). It is fixed at RTL freeze. With 9,587 um2 of
+synthesized cells and four macros of 102 um2 each (commit bf32725), the core
+is 166.2 by 110.7 um inside a die of 168.4 by 113.0 um.
+
+The floorplan follows the data flow from west to east, and each lane keeps
+the row band of its pins on both edges. Each band is as wide as its own
+synthesized cell area needs at 60% local density, scaled to fill the core
+beside the macro column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - cell area (um2)
+     - x from the core's west edge (um)
+     - contents
+   * - input
+     - 2,028
+     - 0 to 33.2
+     - input register, tentative derotators, slicers, correlator
+   * - loop core
+     - 1,544
+     - 33.2 to 58.5
+     - history, running sum, causal CORDIC and table
+   * - smoothing
+     - 4,029
+     - 58.5 to 124.6
+     - pre-adds, weight products, adder tree, smoothed CORDIC and table
+   * - macro column
+     - 408 (macros)
+     - 124.6 to 137.7
+     - four macros, each 2 um of halo and a 5 um pin channel to the east
+   * - output
+     - 1,741
+     - 137.7 to 166.2
+     - delay-line registers, final estimate, final derotators, output
+       register
+   * - north strip
+     - 99
+     - top 3 um, west of the macro column
+     - ring node, shadow registers, configuration transfer
+
+The core is taller than 82 um, so the four macros stand in one column, stacked
+south to north in lane order and mirrored so that their pins face east. The
+bands are reported by the flow and guide the review of placement. They are
+not fenced, because the placer diverges on binding regions once timing-driven
+resizing starts.
+
+Signals route on M2 to M7. The grid has followpins on M1 and M2, straps on M5
+and M6 (and M5 straps over the macros, whose supply pins are M4 rails), sparse
+M7 straps every 21.6 um that step up to the mesh, and a mesh on M8 and M9. The
+supply pins are the M9 straps. The static drop must stay within 3% on each
+rail with 1.2 mW added for each macro.
+
+Clock tree
+==========
+
+The clock enters at the southwest corner. The planned split of the 350 ps
+insertion limit at the slow corner is 100 ps for a trunk to the core centre,
+100 ps for a balanced tree to about sixteen taps, 120 ps for the clock gate
+and two buffer levels below each tap, and 30 ps of margin. Every sink, gated
+or free-running, sits at the same depth below its tap, so that the port
+registers arrive within 30 ps of the mean arrival (the sign-off rule on
+ASAP7) and the skew stays within 80 ps. The macro clock pins hang on the
+register tree.
+
 Test
 ====
 
