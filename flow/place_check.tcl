@@ -1,5 +1,9 @@
 source $::env(CPR_FLOW)/setup.tcl
 source $::env(CPR_FLOW)/strict.tcl
+source $::env(CPR_FLOW)/vt_recover.tcl
+
+# threshold mix
+cpr_recover_vt 24.0 {150 120 100 80 60}
 
 # legality
 check_placement -verbose

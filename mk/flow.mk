@@ -22,10 +22,10 @@ FLOW_COMMON := flow/config.mk flow/setup.tcl flow/strict.tcl flow/cpr.sdc constr
 
 FLOW_KEY_synth := $(call flow_hash,design.json $(FLOW_RTL) $(FLOW_COMMON) flow/synth_keep.tcl flow/scan_swap.tcl)
 FLOW_KEY_floorplan := $(call flow_hash,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_check.tcl)$(FLOW_KEY_synth)
-FLOW_KEY_place := $(call flow_hash,flow/scan_stitch.tcl flow/place_check.tcl)$(FLOW_KEY_floorplan)
-FLOW_KEY_cts := $(call flow_hash,flow/clock.tcl)$(FLOW_KEY_place)
+FLOW_KEY_place := $(call flow_hash,flow/scan_stitch.tcl flow/place_check.tcl flow/vt_recover.tcl)$(FLOW_KEY_floorplan)
+FLOW_KEY_cts := $(call flow_hash,flow/clock_setup.tcl flow/clock_util.tcl flow/clock_balance.tcl flow/clock.tcl)$(FLOW_KEY_place)
 FLOW_KEY_route := $(FLOW_KEY_cts)
-FLOW_KEY_final := $(call flow_hash,flow/eco.tcl)$(FLOW_KEY_route)
+FLOW_KEY_final := $(call flow_hash,flow/eco.tcl flow/final.tcl)$(FLOW_KEY_route)
 
 flow_stamp = $(FLOW_STAMPS)/$(1)-$(call flow_hash_short,$(FLOW_KEY_$(1)))
 flow_hash_short = $(firstword $(shell echo $(1) | sha256sum | cut -c1-16))
@@ -49,7 +49,7 @@ define flow_end
 	@touch $@
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad check-clock check-clock-bad
 
 synth: $(FLOW_STAMP_synth)
 floorplan: $(FLOW_STAMP_floorplan)
@@ -106,3 +106,30 @@ check-floorplan-bad: $(FLOW_STAMP_place)
 			grep "FLOORPLAN FAIL" $(FLOW_WORK)/$$(basename $$case .tcl).log || { echo "$$case: the check broke instead of failing"; exit 1; }; \
 		fi; \
 	done
+
+# clock insertion and skew on the final layout, each mode at each corner
+CLOCK_CHECK = CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
+	timeout 1800 openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/clock_check.tcl
+
+clock_libs = "$$($(ORFS) -s print-$(1)_LIB_FILES | sed 's/^[^:]*: //')"
+
+check-clock: $(FLOW_STAMP_final)
+	@failed=0; \
+	for corner in slow fast; do \
+		libs=$(call clock_libs,$$(echo $$corner | tr a-z A-Z)); \
+		for mode in func shift; do \
+			CHECK_LIBS="$$libs" CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/cpr_$$mode.sdc \
+				$(CLOCK_CHECK) > $(FLOW_WORK)/clock_$$mode.$$corner.log 2>&1 || failed=1; \
+			grep "^CLOCK\|sinks\|slew" $(FLOW_WORK)/clock_$$mode.$$corner.log || { echo "clock check $$mode $$corner printed nothing"; failed=1; }; \
+		done; \
+	done; \
+	exit $$failed
+
+# An insertion limit of 100 ps must fail on any real tree.
+check-clock-bad: $(FLOW_STAMP_final)
+	@if CHECK_LIBS=$(call clock_libs,SLOW) CHECK_CORNER=slow CHECK_MODE=func CHECK_SDC=constraints/cpr_func.sdc \
+		CLOCK_INSERTION_MAX_PS=100 $(CLOCK_CHECK) > $(FLOW_WORK)/clock_bad.log 2>&1; then \
+		echo "the clock check passed an insertion limit of 100 ps"; exit 1; \
+	else \
+		grep "CLOCK MISS .* insertion" $(FLOW_WORK)/clock_bad.log || { echo "the clock check broke instead of failing"; exit 1; }; \
+	fi

@@ -150,9 +150,14 @@ module cpr_cordic #(
     assign z2_up   = z1 + (stage_negate[s-1] ? -atan(J) : atan(J));
     assign z2_down = z1 + (stage_negate[s-1] ? atan(J) : -atan(J));
 
+    // Every step adds or subtracts a fixed angle, so the parity of the angle
+    // after this stage is known, and its bit 0 is a constant, not a register.
+    localparam logic PARITY = parity_through(J);
+
     logic                 stage_clk;
     logic signed [XW-1:0] x_q;
     logic signed [XW-1:0] y_q;
+    logic [ZW-1:1]        z_high_q;
     logic [ZW-1:0]        z_q;
     logic                 negate_q;
     logic                 zero_q;
@@ -169,7 +174,7 @@ module cpr_cordic #(
     always_ff @(posedge stage_clk) begin
       x_q      <= (x2_up & {XW{up1}}) | (x2_down & {XW{~up1}});
       y_q      <= (y2_up & {XW{up1}}) | (y2_down & {XW{~up1}});
-      z_q      <= (z2_up & {ZW{up1}}) | (z2_down & {ZW{~up1}});
+      z_high_q <= (z2_up[ZW-1:1] & {(ZW-1){up1}}) | (z2_down[ZW-1:1] & {(ZW-1){~up1}});
       negate_q <= stage_negate[s-1];
       zero_q   <= stage_zero[s-1];
       keep_q   <= stage_keep[s-1];
@@ -177,6 +182,11 @@ module cpr_cordic #(
 
     assign stage_x[s]      = x_q;
     assign stage_y[s]      = y_q;
+    always_comb begin
+      assert (z2_up[0] == PARITY && z2_down[0] == PARITY);
+    end
+
+    assign z_q             = {z_high_q, PARITY};
     assign stage_z[s]      = z_q;
     assign stage_negate[s] = negate_q;
     assign stage_zero[s]   = zero_q;
@@ -227,6 +237,16 @@ module cpr_cordic #(
   end
 
   assign phase_changed = stage_changed[6];
+
+  // parity of the angle after the steps 0 to last
+  function automatic logic parity_through(input int last);
+    logic parity;
+    parity = 1'b0;
+    for (int i = 0; i <= last; i++) begin
+      parity = parity ^ atan(i)[0];
+    end
+    return parity;
+  endfunction
 
   // atan(2^-i) in 2^-14 turn
   function automatic logic [ZW-1:0] atan(input int i);

@@ -22,6 +22,41 @@ sdc = ["constraints/cpr_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_shift.sdc"]
 
+# port budgets beyond the locked functional ones
+# Scan outputs are observed only in shift mode, so in func they carry a
+# small output delay of 100 ps. In shift every port keeps its functional budget, and the
+# scan ports have 3 ns on either side of the 10 ns shift clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "dm_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
