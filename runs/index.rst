@@ -56,3 +56,14 @@ latest placed or final database.
      - not routed
      - 75,324
      - not read
+   * - r04
+     - bd45e31
+     - 2
+     - detailed placement, threshold recovery
+     - -22.1
+     - -89.6
+     - -16.6 (FF, before the tree)
+     - not routed
+     - not routed
+     - 75,553
+     - 9,928

@@ -56,9 +56,18 @@ enough::
      -
      - 21.3% (trial on the placed database)
 
-The recovery has been tried on the placed database only. The flow must run
-it again after the repairs that follow the clock tree and routing, since
-those add cells; that is not wired in yet.
+The placement stage now runs the recovery before its legality checks (run
+r04, commit bd45e31)::
+
+    [INFO FLW-0970] SLVT cells before recovery: 21747 of 75261
+    [INFO FLW-0971] margin 150 ps: 6001 cells to LVT, SLVT now 20.9%, WNS -22.1 ps
+
+The placed design of r04 holds 23.7% LVT, 55.4% RVT and 20.8% SLVT cells. Its
+worst path runs from the active weight registers in the north strip through a
+fanout of 29 into a weight product (-22.1 ps), which the repair after the
+clock tree must take up. The flow must run the recovery again after the
+repairs that follow the clock tree and routing, since those add cells. That is
+not wired in yet.
 
 Placement readings
 ==================
