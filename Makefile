@@ -1,11 +1,12 @@
 SIGNOFF_CONFIG := signoff/cpr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases cases-check model-test bench functional early signoff clean layout-image
+.PHONY: all ci cases cases-check model-test bench functional early signoff own-checks reset-xcheck clean layout-image
 
 all: ci
 
 include mk/flow.mk
+-include mk/checks.mk
 
 # reference model and generated cases
 model-test:
@@ -22,10 +23,23 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 functional:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/functional
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/functional
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# the whole sign-off: every stage to GDS, the command, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+XCHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+reset-xcheck:
+	scripts/reset_xcheck.sh --netlist $(XCHECK_NETLIST) --out build/xcheck
+
+own-checks: reset-xcheck check-floorplan check-clock checks
 
 # continuous integration: function, then the flow through global placement
 ci: model-test functional place check-floorplan check-floorplan-bad early
