@@ -65,6 +65,12 @@ reason = "scan chains are stitched after placement; functional mode holds the sc
 
 [power]
 workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+# The chip mesh joins the M9 straps where they meet the block's north and
+# south edges, so each strap is fed at both ends and nowhere else.
+sources.VDD = [["M9", 7.68, 1.5], ["M9", 7.68, 111.3], ["M9", 29.28, 1.5], ["M9", 29.28, 111.3], ["M9", 50.88, 1.5], ["M9", 50.88, 111.3], ["M9", 72.48, 1.5], ["M9", 72.48, 111.3], ["M9", 94.08, 1.5], ["M9", 94.08, 111.3], ["M9", 115.68, 1.5], ["M9", 115.68, 111.3], ["M9", 137.28, 1.5], ["M9", 137.28, 111.3], ["M9", 158.88, 1.5], ["M9", 158.88, 111.3]]
+sources.VSS = [["M9", 5.08, 1.5], ["M9", 5.08, 111.3], ["M9", 26.68, 1.5], ["M9", 26.68, 111.3], ["M9", 48.28, 1.5], ["M9", 48.28, 111.3], ["M9", 69.88, 1.5], ["M9", 69.88, 111.3], ["M9", 91.48, 1.5], ["M9", 91.48, 111.3], ["M9", 113.08, 1.5], ["M9", 113.08, 111.3], ["M9", 134.68, 1.5], ["M9", 134.68, 111.3], ["M9", 156.28, 1.5], ["M9", 156.28, 111.3]]
 
 # crossings
 [[crossing]]
