@@ -1,5 +1,7 @@
 include = "signoff/cpr.limits.toml"
 design = "design.json"
+# 75,000 cells take several times the default time-outs
+patience = 3
 
 [vars]
 results = "build/flow/results/asap7/cpr/base"
