@@ -67,3 +67,14 @@ latest placed or final database.
      - not routed
      - 75,553
      - 9,928
+   * - r05
+     - bd45e31
+     - 2
+     - power, scan and share checks on the r04 placement
+     - -22.1
+     - -89.6
+     - not read
+     - not routed
+     - not routed
+     - 75,553
+     - 9,928
