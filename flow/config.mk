@@ -55,11 +55,16 @@ export POST_GLOBAL_PLACE_TCL = $(CPR_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CPR_FLOW)/place_check.tcl
 
 # clock tree and repair
-export HOLD_SLACK_MARGIN = 10
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(CPR_FLOW)/clock_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CPR_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final
 export PRE_FINAL_REPORT_TCL = $(CPR_FLOW)/eco.tcl
+export POST_FINAL_REPORT_TCL = $(CPR_FLOW)/final.tcl
