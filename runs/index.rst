@@ -78,3 +78,14 @@ latest placed or final database.
      - not routed
      - 75,553
      - 9,928
+   * - r06
+     - 69246de
+     - 2
+     - GDS, full sign-off
+     - +10.1
+     - 0
+     - -1.9 (FF)
+     - 0
+     - 0
+     - 78,571
+     - 9,756
