@@ -545,6 +545,16 @@ the final netlist at the typical corner with the activity of the testbench's
 full, partial and idle runs. At most 25% of cells are SLVT. LVT gives the
 flip-flops and clock buffers.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 69246de with ``LANES = 2``. Later RTL changes
+need a reason from a report, a review or a failing test. The outline that
+goes with it is a die of 168.369 by 112.972 um (19,021 um2) and a core of
+166.158 by 110.700 um. The flow derives it from the synthesized area at 54%
+utilization and an aspect of 1.5:1, which for the frozen RTL gives exactly
+this outline.
+
 Floorplan
 =========
 
