@@ -89,5 +89,38 @@ Three checks failed:
 - ``electrical``: the nine ``scan_out`` ports are driven straight by the last
   flop of each chain, with no buffer.
 
-The last two are for an ECO on the routed database. All three are listed in
+The project's own checks on the same database all passed: the scan shift
+through all nine chains, the shares (21.0% SLVT, 99.5% of flops gated), the
+clock insertion and skew at both corners in both modes, the four-state reset
+simulation of the final netlist, and the standard-cell power ratios with
+extracted parasitics at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard-cell power (mW)
+     - share of full load
+     - limit
+   * - full
+     - 36.886
+     -
+     -
+   * - partial, ``WINDOW`` 16
+     - 20.022
+     - 54.3%
+     - 60%
+   * - partial, ``WINDOW`` 15 (reported)
+     - 22.051
+     - 59.8%
+     - 60%
+   * - idle
+     - 1.137
+     - 3.1%
+     - 15%
+
+Each power window is cut to its first 1,500 cycles, because Icarus traces
+about three full-load cycles a second.
+
+The hold miss and the scan outputs are for an ECO on the routed database. All three are listed in
 ``signoff/pending`` with these figures.

@@ -43,7 +43,7 @@ Figures whose paths touch the macros rest on the typical-only
 | SLVT share | at most 25% | 21.0% (`make check-share`) | met |
 | flops behind clock gates | at least 90% | 99.5% | met |
 | scan chains | 8 on clk and 1 on ring_clk, under 500 each | 8 x 494 and 164, all shift clean (`make check-scan`) | met |
-| idle / partial power, share of full load | 15% / 60% | 1.4% / 53.3% (odd window 59.1%), placed database, run r05 | met on placement; routed figure pending |
+| idle / partial power, share of full load | 15% / 60% | 3.1% / 54.3% (odd window 59.8%), extracted, TT (`make check-power`) | met |
 | placed standard cells | about 50,000 | 78,571 (runs r02, r06) | 57% over |
 | die | 1.5:1 from 54% | 168.369 x 112.972 um, 19,021 um2 | fixed at RTL freeze |
 
