@@ -175,3 +175,44 @@ specification allows can change an output with them. The text is the one that th
        begin', in the logic of u_delay.gen_ram[2].u_ram.read_enable``
      - The macro reads during reset and on the first edge after it. Reset
        clears the 23-stage valid delay, so no output uses that read.
+
+A survivor also remains that a test can reach and that has no test yet:
+``rtl/cpr_runsum.sv:56: bit 0 of 'hist_q[k*CW +: CW] & {CW{leave_entry[k]}}'
+stuck at 0``, seen with ``--seed 1``. In the synthesized logic it is
+``leave_entry[7]``, which matters only at ``WINDOW`` 8, and no scenario
+commits ``WINDOW`` 8 or 13 while valid blocks flow. A segment at those windows,
+designed so that the lost bit moves the phase, would catch it. The survivor
+``rtl/cpr_cordic.sv:255: bit 8 of 'b[XW-2:0] & c[XW-2:0]' inverted`` (seed 1,
+``u_cordic_causal.gen_stage[2].x2_up``) has not been analysed.
+
+Project checks
+==============
+
+Sign-off covers the function, logic, timing and layout checks. The project's
+own scripts cover the rest, each with a make target that fails when it cannot
+run and a ``-bad`` target that shows it failing on a kept bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it holds
+   * - ``reset-xcheck``
+     - an Icarus run of the final netlist from an all-X start, with both
+       resets at their minimum length, in which no output is unknown after
+       its reset has acted
+   * - ``check-scan``
+     - a shift of a walking and a pseudo-random pattern through every chain
+       of the final netlist, with each chain's length and membership
+   * - ``check-share``
+     - at most 25% SLVT cells and at least 90% of flops behind clock gates
+   * - ``check-power``
+     - standard-cell power at idle and partial load against full load, with
+       extracted parasitics at the typical corner and the activity of the
+       ``idle``, ``partial`` and ``workload`` runs on the final netlist
+   * - ``check-clock``
+     - insertion at most 350 ps and skew at most 80 ps on ``clk``, at the
+       slow and fast corners in both modes
+   * - ``check-floorplan``
+     - utilization, macro halos and orientation, pin sides and order,
+       routing layers and scan chains of the placed database
