@@ -7,6 +7,7 @@ all: ci
 
 include mk/flow.mk
 -include mk/checks.mk
+include mk/eco.mk
 
 # reference model and generated cases
 model-test:

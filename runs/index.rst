@@ -89,3 +89,14 @@ latest placed or final database.
      - 0
      - 78,571
      - 9,756
+   * - r07
+     - 69246de
+     - 2
+     - ECO, detailed route stopped at 889 violations
+     - +10.1 (before routing)
+     - 0
+     - +7.1 (FF, before routing)
+     - 0
+     - 889
+     - 78,622
+     - not read
