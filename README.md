@@ -17,7 +17,8 @@ the block is routed to GDS with clean routing, DRC and LVS. The last full
 `signoff run` (run r06) ended in `SIGNOFF FAIL` with 25 checks passed and
 three open: the static IR drop, a 1.9 ps hold miss at the fast corner on
 four macro data pins, and unbuffered scan outputs. They stand in
-`signoff/pending` with their figures and causes.
+`signoff/pending` with their figures and causes. `make eco` adds the missing
+buffers on the routed database, but its routing did not converge (run r07).
 
 ## Targets and results
 
