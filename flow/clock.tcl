@@ -9,6 +9,7 @@ estimate_parasitics -placement
 
 # setup and hold at both corners
 repair_timing_helper
+source $::env(CPR_FLOW)/macro_hold.tcl
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

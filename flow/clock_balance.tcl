@@ -1,13 +1,6 @@
 source $::env(CPR_FLOW)/setup.tcl
 source $::env(CPR_FLOW)/clock_util.tcl
 
-proc cpr_raise_gate {gate} {
-    set tap_buffer [[[$gate findITerm CLK] getNet] getFirstOutput]
-    set above [[[$tap_buffer getInst] findITerm A] getNet]
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $above
-}
-
 # register clock pins below a net, through buffers
 proc cpr_sinks {net} {
     set sinks {}
@@ -59,16 +52,65 @@ foreach macro [cpr_macros] {
 }
 
 # two levels below every gate
-# The builder leaves a gate with one register unbuffered, which would clock that register about two levels early. A bank that needed a third level hangs its gate on the net above its tap instead.
+# The builder leaves a gate with one register unbuffered, which would clock
+# that register about two levels early, so short trees get buffers added. A
+# wide bank can get a third level from the builder; its tree is rebuilt from
+# the sinks as one buffer feeding a buffer for each group of at most 16.
+proc cpr_rebuild_two_levels {gate} {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set buffers {}
+    set pending [list $gated]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} continue
+            if {[string match clkload* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+            } elseif {[cpr_is_buffer $inst]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $gated
+    }
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+
+    set levels 0
+    while {[llength $sinks] > (16 << $levels)} {
+        incr levels
+    }
+    foreach group [cpr_split $sinks $levels] {
+        lassign [cpr_centre $group] x y
+        cpr_clock_buffer $gated $group BUFx8_ASAP7_75t_L $x $y clk_group_$::cpr_groups
+        incr ::cpr_groups
+    }
+    set groups [cpr_loads $gated]
+    lassign [cpr_centre $groups] x y
+    cpr_clock_buffer $gated $groups BUFx16f_ASAP7_75t_L $x $y clk_group_$::cpr_groups
+    incr ::cpr_groups
+}
+
+set ::cpr_groups 0
 set added 0
-set raised 0
+set rebuilt 0
 dict for {clock instances} $gates {
     foreach gate $instances {
         set gated [[$gate findITerm GCLK] getNet]
         set depth [cpr_depth $gated]
         if {$depth > $leaf_levels} {
-            cpr_raise_gate $gate
-            incr raised
+            cpr_rebuild_two_levels $gate
+            incr rebuilt
             continue
         }
         lassign [cpr_centre [cpr_loads $gated]] x y
@@ -78,7 +120,7 @@ dict for {clock instances} $gates {
         }
     }
 }
-utl::info FLW 974 "$added buffers added below clock gates, $raised gates raised one level"
+utl::info FLW 974 "$added buffers added below clock gates, $rebuilt gate trees rebuilt as two levels"
 
 # ungated sinks below a matching buffer
 # Free-running registers and the macro clock pins hang on the nearest tap through three buffers, which stand for a gate and its two levels.
@@ -159,29 +201,64 @@ while {$found} {
 }
 utl::info FLW 975 "$::cpr_chains matching buffers added, $removed idle buffers removed"
 
-# late banks one level up
-# Leaf wires differ with the spread of each bank. A gate whose registers are clocked more than 30 ps after the mean is hung on the net above its tap, which is about 40 ps earlier.
+# late banks
+# Leaf wires differ with the spread of each bank. A gate whose registers are
+# clocked more than 30 ps after the mean keeps its depth. It first gets a tap
+# buffer of its own beside it, on the net of its old tap's input, and in a
+# later round the buffers below it grow one size.
+proc cpr_bank_arrivals {gates} {
+    set arrivals {}
+    foreach gate $gates {
+        set latest 0.0
+        foreach pin [cpr_sinks [[$gate findITerm GCLK] getNet]] {
+            set arrival [get_property $pin arrival_max_rise]
+            dict lappend arrivals all $arrival
+            set latest [expr {max($latest, $arrival)}]
+        }
+        dict set arrivals $gate $latest
+    }
+    return $arrivals
+}
+
+set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set ::cpr_own_taps 0
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-set every {}
-foreach gate [dict get $gates clk] {
-    set latest 0.0
-    foreach pin [cpr_sinks [[$gate findITerm GCLK] getNet]] {
-        set arrival [get_property $pin arrival_max_rise]
-        lappend every $arrival
-        set latest [expr {max($latest, $arrival)}]
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [cpr_bank_arrivals [dict get $gates clk]]
+    set every [dict get $arrivals all]
+    set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+    set late {}
+    dict for {gate latest} $arrivals {
+        if {$gate ne "all" && $latest > $mean + 30.0} {
+            lappend late $gate
+        }
     }
-    dict set arrivals $gate $latest
-}
-set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
-set late 0
-dict for {gate latest} $arrivals {
-    set tap_buffer [[[$gate findITerm CLK] getNet] getFirstOutput]
-    if {$latest > $mean + 30.0 && [string match clk_tap_* [[$tap_buffer getInst] getName]]} {
-        cpr_raise_gate $gate
-        incr late
+    utl::info FLW 976 "round $round: [format %.1f $mean] ps mean register clock arrival, [llength $late] late gates"
+    if {![llength $late] || $round == 3} break
+    foreach gate $late {
+        set clock_pin [$gate findITerm CLK]
+        set tap [[[$clock_pin getNet] getFirstOutput] getInst]
+        if {[llength [cpr_loads [$clock_pin getNet]]] > 1} {
+            lassign [$gate getLocation] x y
+            set name clk_own_tap_$::cpr_own_taps
+            incr ::cpr_own_taps
+            cpr_clock_buffer [[$tap findITerm A] getNet] [list $clock_pin] [[$tap getMaster] getName] \
+                [cpr_um $x] [cpr_um $y] $name
+            continue
+        }
+        foreach iterm [cpr_loads [[$gate findITerm GCLK] getNet]] {
+            set inst [$iterm getInst]
+            if {![cpr_is_buffer $inst]} continue
+            foreach below [concat [list $iterm] [cpr_loads [[$inst findITerm Y] getNet]]] {
+                set buffer [$below getInst]
+                if {![cpr_is_buffer $buffer]} continue
+                set master [[$buffer getMaster] getName]
+                if {[dict exists $larger $master]} {
+                    $buffer swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+                }
+            }
+        }
     }
 }
-estimate_parasitics -placement
-utl::info FLW 976 "[format %.1f $mean] ps mean register clock arrival, $late late gates raised one level"

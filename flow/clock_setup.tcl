@@ -40,21 +40,6 @@ set root $net
 
 # sixteen taps
 # The clock gates are split in halves by position, alternately east-west and north-south, into four quadrants of four taps each. Equal counts give every tap the same load.
-proc cpr_split {iterms levels} {
-    if {$levels == 0} {
-        return [list $iterms]
-    }
-    set axis [expr {$levels % 2 == 0 ? 0 : 1}]
-    set keyed [lmap iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        list [lindex [list $x $y] $axis] $iterm
-    }]
-    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [cpr_split [lrange $sorted 0 [expr {$half - 1}]] [expr {$levels - 1}]] \
-        [cpr_split [lrange $sorted $half end] [expr {$levels - 1}]]]
-}
-
 set gates {}
 foreach iterm [cpr_loads $root] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {

@@ -60,3 +60,19 @@ proc cpr_centre {iterms} {
     set count [llength $iterms]
     return [list [cpr_um [expr {$sum_x / $count}]] [cpr_um [expr {$sum_y / $count}]]]
 }
+
+# Split clock pins in halves by position, alternately east-west and north-south.
+proc cpr_split {iterms levels} {
+    if {$levels == 0} {
+        return [list $iterms]
+    }
+    set axis [expr {$levels % 2 == 0 ? 0 : 1}]
+    set keyed [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list [lindex [list $x $y] $axis] $iterm
+    }]
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cpr_split [lrange $sorted 0 [expr {$half - 1}]] [expr {$levels - 1}]] \
+        [cpr_split [lrange $sorted $half end] [expr {$levels - 1}]]]
+}

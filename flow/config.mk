@@ -37,9 +37,11 @@ export SYNTH_CANONICALIZE_TCL = $(CPR_FLOW)/synth_keep.tcl
 export POST_SYNTH_TCL = $(CPR_FLOW)/scan_swap.tcl
 
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 1.08
+# The outline was fixed at RTL freeze (1.5:1 from 54% starting utilization),
+# so it no longer follows the synthesized area.
+export DIE_AREA = 0 0 168.369 112.972
+export CORE_AREA = 1.08 1.08 167.238 111.78
+export CPR_START_UTILIZATION = 54
 export POST_FLOORPLAN_TCL = $(CPR_FLOW)/floorplan.tcl
 # 1 makes the data-flow regions binding in global placement
 export CPR_REGIONS ?= 0

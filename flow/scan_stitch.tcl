@@ -1,5 +1,6 @@
 source $::env(CPR_FLOW)/setup.tcl
 source $::env(CPR_FLOW)/strict.tcl
+source $::env(CPR_FLOW)/macro_banks.tcl
 
 set block [ord::get_db_block]
 
@@ -87,8 +88,20 @@ foreach members $chains {
             odb::dbNet_destroy $old
         }
     }
-    $port connect $net
-    utl::info FLW 951 "scan chain $chain: [llength $members] flops"
+
+    # port buffer
+    # The last flop of a chain also drives functional logic, so the port gets a buffer of its own next to its pin.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    set output [odb::dbNet_create $block scan_out_buffered_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $port connect $output
+    set pin [$port getBBox]
+    lassign [cpr_core] x0 y0 x1 y1
+    $buffer setLocation [cpr_dbu [expr {min(max([cpr_um [$pin xMin]], $x0), $x1 - 1.0)}]] [cpr_dbu [expr {$y0 + 0.27}]]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells scan_out_buffer_$chain]
+    utl::info FLW 951 "scan chain $chain: [llength $members] flops, buffered at its port"
     incr chain
 }
 

@@ -1,7 +1,7 @@
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cpr/base
-FLOW_CORES := 4
+FLOW_CORES := 8
 
 # The platform sets its own list of cells to avoid, so the full list goes on
 # the command line. DFFHQx4 has no scan twin, and the flops that synthesis
@@ -22,8 +22,8 @@ FLOW_COMMON := flow/config.mk flow/setup.tcl flow/strict.tcl flow/cpr.sdc constr
 
 FLOW_KEY_synth := $(call flow_hash,design.json $(FLOW_RTL) $(FLOW_COMMON) flow/synth_keep.tcl flow/scan_swap.tcl)
 FLOW_KEY_floorplan := $(call flow_hash,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_check.tcl)$(FLOW_KEY_synth)
-FLOW_KEY_place := $(call flow_hash,flow/scan_stitch.tcl flow/place_check.tcl flow/vt_recover.tcl)$(FLOW_KEY_floorplan)
-FLOW_KEY_cts := $(call flow_hash,flow/clock_setup.tcl flow/clock_util.tcl flow/clock_balance.tcl flow/clock.tcl)$(FLOW_KEY_place)
+FLOW_KEY_place := $(call flow_hash,flow/macro_banks.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/vt_recover.tcl)$(FLOW_KEY_floorplan)
+FLOW_KEY_cts := $(call flow_hash,flow/clock_setup.tcl flow/clock_util.tcl flow/clock_balance.tcl flow/clock.tcl flow/macro_hold.tcl)$(FLOW_KEY_place)
 FLOW_KEY_route := $(FLOW_KEY_cts)
 FLOW_KEY_final := $(call flow_hash,flow/eco.tcl flow/final.tcl)$(FLOW_KEY_route)
 
@@ -133,3 +133,8 @@ check-clock-bad: $(FLOW_STAMP_final)
 	else \
 		grep "CLOCK MISS .* insertion" $(FLOW_WORK)/clock_bad.log || { echo "the clock check broke instead of failing"; exit 1; }; \
 	fi
+
+# feed points of the IR check, printed for the [power] table of signoff/cpr.toml
+.PHONY: feed-points
+feed-points: $(FLOW_STAMP_floorplan)
+	@FEED_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/feed_points.tcl | grep "^sources"

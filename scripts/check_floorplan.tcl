@@ -14,7 +14,7 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-foreach name {CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+foreach name {CPR_START_UTILIZATION DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     if {![dict exists $settings $name]} {
         puts "FLOORPLAN ERROR: $name is not set in $::env(CHECK_SETTINGS)"
         exit 2
@@ -88,6 +88,24 @@ foreach port [$block getBTerms] {
     }
 }
 
+# outline fixed at RTL freeze
+set outline [lmap box [list $die $core] {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]
+foreach name {DIE_AREA CORE_AREA} box $outline {
+    foreach want [dict get $settings $name] have $box {
+        if {abs($want - $have) > 0.0005} {
+            fail "$name is [join $box { }] in the database, not [dict get $settings $name]"
+            break
+        }
+    }
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+puts "die [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um, [format %.0f $die_area] um2"
+if {$die_area > 19021.0} {
+    fail "die area [format %.0f $die_area] um2 is over the frozen 19021 um2"
+}
+
 # utilisation
 set cells 0.0
 foreach inst [$block getInsts] {
@@ -97,7 +115,7 @@ foreach inst [$block getInsts] {
 }
 set area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {100.0 * $cells / $area}]
-set planned [dict get $settings CORE_UTILIZATION]
+set planned [dict get $settings CPR_START_UTILIZATION]
 puts "utilisation [format %.1f $utilisation]% against a start of $planned%"
 if {$utilisation < $planned - 2 || $utilisation > $planned + 10} {
     fail "utilisation [format %.1f $utilisation]% is not within -2 to +10 points of the planned $planned%"

@@ -62,3 +62,9 @@ min = 4.0
 [[goal]]
 figure = "bench_estimates_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 1.5:1 from 54% starting utilization,
+# die 168.369 x 112.972 um.
+[[goal]]
+figure = "die_area_um2"
+max = 19021.0
