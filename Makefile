@@ -1,13 +1,14 @@
 SIGNOFF_CONFIG := signoff/cpr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases cases-check model-test bench functional early signoff own-checks reset-xcheck clean layout-image
+.PHONY: all ci cases cases-check model-test bench functional early signoff own-checks reset-xcheck clean layout-image ir-map
 
 all: ci
 
 include mk/flow.mk
 -include mk/checks.mk
 include mk/eco.mk
+include mk/views.mk
 
 # reference model and generated cases
 model-test:
@@ -56,3 +57,7 @@ layout-image:
 		openroad -no_splash -exit flow/layout_image.tcl
 	convert build/layout.png -resize 640x -colors 16 -strip PNG8:runs/layout.png
 	convert build/layout_congestion.png -resize 640x -colors 32 -strip PNG8:runs/congestion.png
+
+# static drop picture from the last sign-off run
+ir-map:
+	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/cpr/ir --out runs/ir_map.png
