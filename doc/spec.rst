@@ -545,6 +545,114 @@ the final netlist at the typical corner with the activity of the testbench's
 full, partial and idle runs. At most 25% of cells are SLVT. LVT gives the
 flip-flops and clock buffers.
 
+Clock-gate enables
+------------------
+
+Every gate is an instance of ``cpr_cg`` and is named below by its instance
+path under ``cpr``, where ``k`` is the lane, the macro, the history entry or
+the tap, and ``s`` the CORDIC stage. A gate is enabled at an edge when its
+enable is high in the low phase of the clock before that edge. Cycle ``n``
+counts from the edge ``t`` that captures a block in the input register, as in
+the pipeline table. A gate of the first table is enabled at edge ``t+n`` only
+when the block captured at ``t`` is valid, and never at an edge whose block at
+its cycle is invalid. The input register gates follow ``eq_valid`` alone, so
+they also load a block that the reset drops. Every gate whose bank has a reset
+value is also enabled while the internal reset is active.
+
+.. list-table:: Gates that follow one block
+   :header-rows: 1
+
+   * - cycle
+     - gates
+   * - 0
+     - ``u_in.gen_lane[k].u_cg_lane``, ``u_derot_tent[k].gen_estimate.u_cg_est``
+   * - 1
+     - ``u_derot_tent[k].u_cg_product``, ``u_corr.gen_lane[k].u_cg_delay``,
+       ``u_delay.gen_ram[k].u_ram.u_cg_write``
+   * - 2
+     - ``u_corr.gen_lane[k].u_cg_slice``
+   * - 3
+     - ``u_corr.u_cg_sum``
+   * - 4 + k
+     - ``u_history.gen_entry[k].u_cg_entry``
+   * - 15
+     - ``u_wiener.gen_tap[k].u_cg_pair``
+   * - 16
+     - ``u_wiener.gen_tap[k].u_cg_product``
+   * - 17
+     - ``u_wiener.u_cg_partial_i``, ``u_wiener.u_cg_partial_q``
+   * - 18
+     - ``u_wiener.u_cg_sum``
+   * - 19
+     - ``u_cordic_smooth.u_cg_fold``
+   * - 18 + s
+     - ``u_cordic_smooth.gen_stage[s].u_cg_stage`` (cycles 20 to 23)
+   * - 24
+     - ``u_cordic_smooth.u_cg_phase``, ``u_delay.gen_ram[k].u_ram.u_cg_read``
+   * - 25
+     - ``u_sincos_smooth.u_cg_table``
+   * - 26
+     - ``u_cg_final_est``, ``u_delay.gen_ram[k].u_ram.u_cg_data``
+   * - 27
+     - ``u_derot_final[k].u_cg_product``
+   * - 28
+     - ``gen_out[k].u_cg_round``
+   * - 29
+     - ``gen_out[k].u_cg_out``
+
+The macro enables obey the same rule. ``wen_in`` is high at edge ``t+2`` and
+``ren_in`` at edge ``t+25``, and only for a valid block.
+
+.. list-table:: Gates that follow a flag or a change
+   :header-rows: 1
+
+   * - gates
+     - enabled at an edge when
+   * - ``u_in.u_cg_flag``, ``u_corr.u_cg_flag``, ``u_history.u_cg_flag``,
+       ``u_wiener.u_cg_valid``, ``u_delay.u_cg_valid``,
+       ``u_delay.gen_ram[k].u_ram.u_cg_flag``, ``u_cordic_smooth.u_cg_flag``,
+       ``u_sincos_smooth.u_cg_flag``, ``u_cg_out_flag``,
+       ``u_runsum.u_cg_flag``, ``u_cordic_causal.u_cg_flag``,
+       ``u_sincos_causal.u_cg_flag``
+     - a flag of the bank, or the flag that it loads from, is set
+   * - ``u_runsum.u_cg_sum``
+     - a valid block enters (cycle 4), a valid inside entry leaves (cycle
+       ``4+W``), or a restart
+   * - ``u_cordic_causal.u_cg_fold``, ``u_cordic_causal.gen_stage[s].u_cg_stage``
+     - one edge and ``s`` edges after the running sum loads
+   * - ``u_cordic_causal.u_cg_phase``, ``u_sincos_causal.u_cg_table``
+     - six and seven edges after the running sum loads with ``A`` set
+   * - ``u_cfg_xfer.u_cg_active``
+     - a commit load
+   * - ``u_cfg_xfer.u_cg_acknowledge``, ``u_cfg_xfer.u_cg_snapshot``
+     - a commit or status handshake is under way on the ``clk`` side
+   * - every gate under ``u_ring``, and ``u_cfg_xfer.u_cg_commit``,
+       ``u_cfg_xfer.u_cg_status`` and ``u_cfg_xfer.u_cg_mirror``
+     - ring traffic, a commit or the status handshake, on ``ring_clk``
+
+At idle the last gate of a block is ``u_cg_out_flag`` at edge ``t+30``, which
+clears ``dm_valid``. The running sum and the causal chain are done by edge
+``t+11+W``, at most ``t+27``. From edge ``t+31`` on, with no commit and no
+reset, only ``u_cfg_xfer.u_cg_acknowledge`` and ``u_cfg_xfer.u_cg_snapshot``
+may be enabled on ``clk``, because the status handshake repeats freely. Their
+banks hold 3 and 21 flip-flops. The acknowledge gate is enabled on about half
+of the edges at any load, and the snapshot gate once for each handshake. Both
+macro enables stay low. A commit at idle also enables
+``u_cfg_xfer.u_cg_active``, ``u_runsum.u_cg_sum`` and ``u_runsum.u_cg_flag``
+for the restart, and ``u_cordic_causal.u_cg_flag``, ``u_cg_fold`` and the four
+stage gates once within nine edges of the load. The causal phase and table
+gates stay off because ``A`` is clear, so the causal estimate holds.
+
+At partial load a valid block is captured at every other edge. Each gate of
+the first table, and each macro enable, is then enabled at alternate edges
+only, and never on the edges without a valid block at its cycle. The flag
+gates are enabled at every edge, because a flag is set on each. With an even
+``W`` a block leaves the running sum on the same alternate edges on which one
+enters, so ``u_runsum.u_cg_sum`` and the fold, stage, phase and table gates of
+the causal chain run on alternate edges too. With an odd ``W`` the leaves fall
+between the entries, and those gates are enabled at every edge. The
+configuration and ring gates behave as at idle.
+
 RTL freeze
 ==========
 
@@ -638,4 +746,62 @@ Size
 ====
 
 ``LANES`` is set to the legal value whose placed cell count comes nearest
-50,000. The counts of each value tried are recorded in ``runs/``.
+50,000 among those that carry four symbols a cycle. About 50,000 placed cells
+was the estimate of the plan. ``LANES = 1`` places 58,281 cells (run r02) but
+carries two symbols a cycle, so ``LANES = 2`` is the value. It places 78,571
+standard cells (run r06), 57% above the estimate. The excess lies in the
+arithmetic that the reference model fixes, and the design is neither padded
+nor cut toward the estimate. The table counts the standard cells of run r06
+by unit (``scripts/unit_cells.tcl``), without tap and fill cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - placed cells
+   * - smoothing filter (``u_wiener``)
+     - 1
+     - 23,395
+   * - tentative derotators (``u_derot_tent``)
+     - 4
+     - 12,927
+   * - final derotators (``u_derot_final``)
+     - 4
+     - 12,487
+   * - causal CORDIC (``u_cordic_causal``)
+     - 1
+     - 8,637
+   * - smoothed CORDIC (``u_cordic_smooth``)
+     - 1
+     - 8,361
+   * - output registers, estimate registers and repair buffers at the top
+     - 1
+     - 3,006
+   * - block sum (``u_corr``)
+     - 1
+     - 2,188
+   * - history (``u_history``)
+     - 1
+     - 1,408
+   * - running sum (``u_runsum``)
+     - 1
+     - 1,261
+   * - delay-line control (``u_delay``)
+     - 1
+     - 1,082
+   * - cos/sin tables (``u_sincos_causal``, ``u_sincos_smooth``)
+     - 2
+     - 1,401
+   * - clock tree
+     - 1
+     - 695
+   * - ring node and configuration transfer (``u_ring``, ``u_cfg_xfer``)
+     - 1
+     - 1,122
+   * - slicers, input register and reset synchronisers
+     - 1
+     - 601
+   * - total
+     -
+     - 78,571

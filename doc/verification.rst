@@ -176,14 +176,106 @@ specification allows can change an output with them. The text is the one that th
      - The macro reads during reset and on the first edge after it. Reset
        clears the 23-stage valid delay, so no output uses that read.
 
-A survivor also remains that a test can reach and that has no test yet:
-``rtl/cpr_runsum.sv:56: bit 0 of 'hist_q[k*CW +: CW] & {CW{leave_entry[k]}}'
-stuck at 0``, seen with ``--seed 1``. In the synthesized logic it is
-``leave_entry[7]``, which matters only at ``WINDOW`` 8, and no scenario
-commits ``WINDOW`` 8 or 13 while valid blocks flow. A segment at those windows,
-designed so that the lost bit moves the phase, would catch it. The survivor
-``rtl/cpr_cordic.sv:255: bit 8 of 'b[XW-2:0] & c[XW-2:0]' inverted`` (seed 1,
-``u_cordic_causal.gen_stage[2].x2_up``) has not been analysed.
+Two survivors of ``--seed 1`` could be reached and now have a test each.
+Each mutation was applied by hand to a copy of the RTL, and the bench was run
+on that copy and on the unchanged RTL, which passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - segment
+     - bench on the mutated copy
+   * - ``rtl/cpr_runsum.sv:56: bit 0 of 'hist_q[k*CW +: CW] &
+       {CW{leave_entry[k]}}' stuck at 0``, which is ``leave_entry[7]`` in the
+       synthesized logic
+     - ``commit`` commits ``WINDOW`` 8 in full traffic and keeps it for 600
+       cycles while the phases are read back. Every subtracted entry then
+       leaves from ``h[7]``, so each entry with an odd Q adds one to ``S``
+       and the error builds up until the next restart.
+     - ``commit`` fails with 65 ``clk`` and 8 ring mismatches
+   * - ``rtl/cpr_cordic.sv:275: bit 8 of 'b[XW-2:0] & c[XW-2:0]' inverted``
+       in ``u_cordic_causal.gen_stage[2].x2_up``, reported at line 255 by
+       runs on the RTL before commit bd45e31
+     - ``numeric`` ends at ``WINDOW`` 1 with one block of four lanes
+       (0, 150), turned by the quarter turn that it meets, so that it
+       correlates to a diagonal vector of magnitude 600. The empty window
+       then holds the causal phase, which is read back twice. Only on the
+       diagonal is y zero after the first micro-rotation, and only there
+       does stage 2 select ``x2_up``. The mutant adds 512 to x after stage 2
+       when bit 8 of the magnitude is 0, which turns the phase of this vector
+       by 21 steps.
+     - ``numeric`` fails on both reads (0x80 expected, 0x6b read)
+
+Mutant runs
+===========
+
+``signoff run signoff/cpr.toml --only mutants`` was run on the frozen RTL
+with the cases of commit 6b5b2e2 (before) and with the two segments above
+(after), for the default draw and for seeds 1 to 3. The bars are 26 of 30
+mutants over all modules and 14 of 20 in control logic. Every survivor after
+the change is one of the known survivors above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - cases
+     - all modules
+     - control logic
+     - survivors
+   * - default
+     - before
+     - 28 of 30
+     - 19 of 20
+     - ``cpr_dl_ram.sv:35``, ``cpr_cordic.sv:145``, ``cpr_runsum.sv:64``
+   * - default
+     - after
+     - 28 of 30
+     - 19 of 20
+     - the same three
+   * - 1
+     - before
+     - 28 of 30
+     - 17 of 20
+     - ``cpr_runsum.sv:56``, ``cpr_cordic.sv:275``, ``cpr_ring.sv:265``,
+       ``cpr_dl_ram.sv:41`` (read and write enable)
+   * - 1
+     - after
+     - 30 of 30
+     - 17 of 20
+     - ``cpr_ring.sv:265``, ``cpr_dl_ram.sv:41`` (read and write enable)
+   * - 2
+     - before and after
+     - 29 of 30
+     - 19 of 20
+     - ``cpr_dl_ram.sv:40``, ``cpr_runsum.sv:68``
+   * - 3
+     - before and after
+     - 30 of 30
+     - 18 of 20
+     - ``cpr_cordic.sv:34``, ``cpr_ring.sv:260``
+
+With the new cases ``signoff run signoff/cpr.toml --only
+lock,design,bench,coverage,mutants`` passes every check. Coverage reaches all
+436 lines and 137 of 138 branches, all but the ``else`` at
+``rtl/cpr_cfg_xfer.sv:175``. ``make cases-check`` finds all twelve case files
+current.
+
+Clock-gate enables
+==================
+
+The specification gives the edges at which each gate may be enabled, at idle
+and at partial load (Power, Clock-gate enables). The testbench does not check
+this rule, and it stays an open miss. The enables cannot be seen at the
+ports, and sign-off does not accept a testbench that reaches inside the
+design. A reference to ``dut.u_runsum`` in ``tb/cpr_tb.sv`` fails its design
+check (``bench/inside``). The gate-level and mutant runs also simulate
+flattened netlists, in which the RTL instance paths do not exist. Mutants that
+only add loads, such as ``u_runsum.u_cg_sum.enable`` stuck at 1 and the
+delay-line write enables in the table of known survivors, therefore survive,
+and a gating fault shows at most as a change of the idle and partial power
+that ``check-power`` measures.
 
 Project checks
 ==============

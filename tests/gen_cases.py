@@ -690,6 +690,10 @@ def commit():
     case.configure({SLICE_LEVEL: 136, WINDOW: 1})
     case.configure(DEFAULTS)
     case.run(100)
+
+    # a long stay at window 8, where every subtracted entry leaves from h[7]
+    case.configure({WINDOW: 8})
+    case.run(600)
     for window in (2, 16, 11):
         case.configure({WINDOW: window}, wait=False)
         case.gap(40)
@@ -986,6 +990,20 @@ def threshold_tie_block(estimate, axis, shift):
 LATE_TURN_VECTORS = ((2020, 46), (2099, 55), (2367, 164), (2447, 170), (2486, 163), (2563, 167))
 
 
+# On the diagonal y is zero after the first micro-rotation, so only there does
+# stage 2 of the causal CORDIC take the second rotation upwards. Each lane
+# (0, 150) is decided as 1 + j and correlates to 150 + 150j.
+DIAGONAL_BLOCK = [(0, 150)] * (2 * LANES)
+QUARTER_TURNS = ((256, 0), (0, 256), (-256, 0), (0, -256))
+
+
+# a sample turned by an estimate that is a quarter turn, so that derotation gives it back exactly
+def quarter_turn(sample, estimate):
+    i, q = sample
+    cos, sin = estimate
+    return ((i * cos - q * sin) // 256, (i * sin + q * cos) // 256)
+
+
 # a block whose correlation is target when it is sliced with the estimate (256, 0)
 def correlated_block(target_i, target_q):
     threshold = 256
@@ -1082,12 +1100,23 @@ def numeric_case(final=None):
         case.channel.offset = 0.0
         case.channel.phase = round(case.channel.phase / (math.pi / 2)) * (math.pi / 2)
         case.run(100)
-    return case, designated, turns, tentative
+
+    # a diagonal correlation, held by the empty window and read back
+    case.configure({WINDOW: 1})
+    case.run(40)
+    case.simulate()
+    estimate = case.trace[-1]["table"]
+    block = len(case.clk_lines)
+    case.overrides[block] = [quarter_turn(sample, estimate) for sample in DIAGONAL_BLOCK]
+    case.traffic(lambda case, k, block=block: k <= block)
+    case.run(60)
+    diagonal = (block, estimate, [read_phases(case) for _ in range(2)])
+    return case, designated, turns, tentative, diagonal
 
 
 @test
 def numeric():
-    probe, designated, _, _ = numeric_case()
+    probe, designated, _, _, _ = numeric_case()
     clk_out = probe.simulate()[0]
     final = []
     estimates = []
@@ -1097,7 +1126,7 @@ def numeric():
         assert samples[1] == (sin, cos), f"numeric: probe of block {block} gave {samples}"
         estimates.append((cos, sin))
         final.append(numeric_blocks(cos, sin)[len(final)])
-    case, _, turns, tentative = numeric_case(final)
+    case, _, turns, tentative, diagonal = numeric_case(final)
     clk_out = case.simulate()[0]
     for block, (cos, sin), samples in zip(designated, estimates, final):
         expected = [derotate(sample, cos, sin) for sample in samples]
@@ -1117,6 +1146,14 @@ def numeric():
         got = case.trace[block + LATENCY]["out_phase"]
         assert got == phase, f"numeric: late-turn block {block} has the smoothed phase {got}, expected {phase}"
     assert any(entry["S"] == (0, 0) and entry["A"] for entry in case.trace), "numeric: no zero correlation sum"
+    block, estimate, reads = diagonal
+    assert estimate in QUARTER_TURNS and case.trace[block]["est"] == estimate, \
+        f"numeric: diagonal block {block} met the estimate {case.trace[block]['est']}"
+    correlation = case.trace[block + 4]["c"]
+    assert correlation and abs(correlation[0]) == abs(correlation[1]) > 0, f"numeric: diagonal block has c {correlation}"
+    for beats in reads:
+        causal = phase_values(case, beats)[0]
+        assert causal == cordic_phase(*correlation) and causal % 256 == 128, f"numeric: diagonal phase read as {causal}"
     for key in ("causal_phase", "smooth_phase"):
         phases = [entry[key] for entry in case.trace if entry["known"] and not entry["rst"]]
         assert crossings(phases, 0) >= 2, f"numeric: {key} never wraps"
