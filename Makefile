@@ -9,6 +9,7 @@ include mk/flow.mk
 -include mk/checks.mk
 include mk/eco.mk
 include mk/views.mk
+include mk/gating.mk
 
 # reference model and generated cases
 model-test:
@@ -41,10 +42,10 @@ XCHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 reset-xcheck:
 	scripts/reset_xcheck.sh --netlist $(XCHECK_NETLIST) --out build/xcheck
 
-own-checks: reset-xcheck check-floorplan check-clock checks
+own-checks: reset-xcheck check-floorplan check-clock checks check-gating
 
 # continuous integration: function, then the flow through global placement
-ci: model-test functional place check-floorplan check-floorplan-bad early
+ci: model-test functional check-gating place check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/signoff build/flow

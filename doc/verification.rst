@@ -265,17 +265,30 @@ current.
 Clock-gate enables
 ==================
 
-The specification gives the edges at which each gate may be enabled, at idle
-and at partial load (Power, Clock-gate enables). The testbench does not check
-this rule, and it stays an open miss. The enables cannot be seen at the
-ports, and sign-off does not accept a testbench that reaches inside the
-design. A reference to ``dut.u_runsum`` in ``tb/cpr_tb.sv`` fails its design
-check (``bench/inside``). The gate-level and mutant runs also simulate
-flattened netlists, in which the RTL instance paths do not exist. Mutants that
-only add loads, such as ``u_runsum.u_cg_sum.enable`` stuck at 1 and the
-delay-line write enables in the table of known survivors, therefore survive,
-and a gating fault shows at most as a change of the idle and partial power
-that ``check-power`` measures.
+The specification gives the edges at which each gate may be enabled (Power,
+Clock-gate enables). Sign-off cannot check this rule, because its design check
+rejects a testbench that reaches inside the design (``bench/inside``) and its
+gate-level and mutant runs simulate flattened netlists, so mutants that only
+add loads survive there. ``make check-gating`` checks the rule with
+``tests/gating_tb.sv``, which wraps the testbench and judges the enable of
+every ``cpr_cg`` instance on ``clk`` and every macro ``wen_in`` and ``ren_in``
+at each edge, in an Icarus run of the RTL for each case in ``tests/cases/``.
+An unknown enable after the first reset counts as high, and a ``cpr_cg``
+instance without a rule is an error. The check is looser than the rule in
+three places. A leaving entry may load the running sum whether or not it is
+inside, the causal phase and table gates may follow any load of the sum, and
+the flag gates are judged at idle only. The gates on ``ring_clk`` and the
+acknowledge and snapshot gates, which the rule leaves free, are not judged, and
+neither scan shift nor a netlist is simulated. Icarus 13 cannot parse
+``atan(i)[0]`` in ``rtl/cpr_cordic.sv``, so the check compiles a copy of the
+RTL that spells it ``1'(atan(i))``.
+
+On the frozen RTL all twelve runs pass, in 88 s and 98 s in two runs with
+two jobs. Each of the seven recipes ``tests/cases/gating_bad_*.patch`` ends in
+``GATING FAIL`` under ``make check-gating-bad`` (594 s). Four of them are the
+known survivors at ``rtl/cpr_runsum.sv:64`` and ``:68`` and
+``rtl/cpr_dl_ram.sv:35`` and ``:40``, the first of the delay-line faults
+applied to all four macros.
 
 Project checks
 ==============
@@ -308,3 +321,7 @@ run and a ``-bad`` target that shows it failing on a kept bad input.
    * - ``check-floorplan``
      - utilization, macro halos and orientation, pin sides and order,
        routing layers and scan chains of the placed database
+   * - ``check-gating``
+     - the clock-gate enables of the RTL against the rule of the
+       specification, in an Icarus run of every case (see `Clock-gate
+       enables`_)
