@@ -4,7 +4,7 @@ CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(if $(filter %/6_final.odb,$(CHECK_ODB)),$(dir $(CHECK_ODB))6_final.spef)
 CHECK_WORK := build/checks
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-power check-power-bad check-share check-share-bad
+.PHONY: checks checks-bad check-scan check-scan-bad check-power check-power-bad check-power-rank check-share check-share-bad
 
 checks: check-scan check-power check-share
 
@@ -31,11 +31,19 @@ check-scan-bad:
 	$(call expect_fail,scripts/scan_shift.sh --odb $(CHECK_ODB) --case $$case --out $(CHECK_WORK)/bad/scan,$(wildcard tests/cases/scan_*.tcl),SCAN)
 
 # standard-cell power at idle and partial load against full load
+CHECK_JOBS ?= 4
+CHECK_POWER = python3 scripts/power_ratio.py --odb $(CHECK_ODB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --jobs $(CHECK_JOBS)
+
+# WINDOW 1 is the worst partial load of the ranking (check-power-rank).
 check-power:
-	python3 scripts/power_ratio.py --odb $(CHECK_ODB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECK_WORK)/power
+	$(CHECK_POWER) --window 1 --out $(CHECK_WORK)/power
 
 check-power-bad:
-	$(call expect_fail,python3 scripts/power_ratio.py --odb $(CHECK_ODB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --case $$case --out $(CHECK_WORK)/bad/power,$(wildcard tests/cases/power_*.tcl),POWER)
+	$(call expect_fail,$(CHECK_POWER) --case $$case --out $(CHECK_WORK)/bad/power,$(wildcard tests/cases/power_*.tcl),POWER)
+
+# WINDOW 1 to 16 at partial load ranked by RTL toggles, outside the checks
+check-power-rank:
+	python3 scripts/power_ratio.py --rank --jobs $(CHECK_JOBS) --out $(CHECK_WORK)/power_rank
 
 # SLVT share and clock-gated flip-flops
 CHECK_SHARE = CHECK_ODB=$(CHECK_ODB) openroad -no_init -no_splash -exit scripts/cell_share.tcl

@@ -1,6 +1,9 @@
 import argparse
+import collections
 import concurrent.futures
+import contextlib
 import glob
+import io
 import json
 import os
 import re
@@ -11,6 +14,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
+
 IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.60
 CLK_NS = 0.935
@@ -21,10 +25,15 @@ COMMIT_ADDRESS = 0x0D
 # The even part of the partial run starts 100 cycles after its commit, when
 # the handshake and the refill of the running sum at half rate are over.
 SETTLE_CYCLES = 100
-# Each window is cut to its first 1,500 cycles. Icarus traces the full
-# netlist at about three cycles a second at full load, so the whole workload
-# window (11,900 cycles) would take over an hour.
-WINDOW_CYCLES = 1500
+# Power is read on the first 500, 1,000 and 1,500 cycles of each window, and
+# the ratios are judged on the longest. Icarus traces the full netlist at
+# about three cycles a second at full load, so the whole workload window
+# (11,920 cycles) takes over an hour.
+CUTS = (500, 1000, 1500)
+# cases that the script writes itself, for partial load at another WINDOW
+CASE_SEED = 2
+CASE_CYCLES = SETTLE_CYCLES + max(CUTS) + 200
+TEST_BENCH = ["tb/cpr_tb.sv"]
 
 
 class CheckError(Exception):
@@ -33,13 +42,13 @@ class CheckError(Exception):
 
 def verdict(word, text):
     print(f"POWER {word}: {text}")
-    sys.exit(0 if word == "PASS" else 1)
+    sys.exit(0 if word in ("PASS", "RANKED") else 1)
 
 
-def run(command, log, timeout, env=None):
+def run(command, log, timeout, env=None, cwd=ROOT):
     with open(log, "w") as output:
         try:
-            return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT,
+            return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd,
                                   env=env, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             raise CheckError(f"{command[0]} timed out after {timeout} s, see {log}")
@@ -54,24 +63,28 @@ def figures(log):
     return values
 
 
-def rtl_windows(out, jobs):
+def design_sources():
     design = json.loads((ROOT / "design.json").read_text())
-    sources = [str(ROOT / name) for name in design["files"]] + sorted(glob.glob(str(ROOT / "tb/models/*.sv")))
+    return [str(ROOT / name) for name in design["files"]] + sorted(glob.glob(str(ROOT / "tb/models/*.sv")))
+
+
+def build_rtl(out, jobs):
     build = out / "rtl"
     code = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(jobs),
-                "--top-module", "cpr_tb", "-Mdir", str(build), "-o", "bench", str(ROOT / "tb/cpr_tb.sv"), *sources],
+                "--top-module", "cpr_tb", "-Mdir", str(build), "-o", "bench",
+                *[str(ROOT / name) for name in TEST_BENCH], *design_sources()],
                out / "rtl_build.log", 900)
     if code != 0:
         raise CheckError(f"the RTL bench did not build, see {out / 'rtl_build.log'}")
-    windows = {}
-    for test, name in (("workload", "full_load"), ("partial", "partial_load"), ("idle", "idle")):
-        log = out / f"rtl_{test}.log"
-        run([str(build / "bench"), f"+test={test}", f"+period_ns={CLK_NS}"], log, 300)
-        values = figures(log)
-        if "BENCH PASS" not in log.read_text() or f"{name}_start_ns" not in values:
-            raise CheckError(f"the RTL run {test} gave no {name} window, see {log}")
-        windows[test] = (values[f"{name}_start_ns"], values[f"{name}_end_ns"])
-    return windows
+    return build / "bench"
+
+
+def rtl_window(bench, test, name, log, cwd=ROOT):
+    run([str(bench), f"+test={test}", f"+period_ns={CLK_NS}"], log, 300, cwd=cwd)
+    values = figures(log)
+    if "BENCH PASS" not in log.read_text() or f"{name}_start_ns" not in values:
+        raise CheckError(f"the RTL run {test} gave no {name} window, see {log}")
+    return values[f"{name}_start_ns"], values[f"{name}_end_ns"]
 
 
 def commits(case):
@@ -110,77 +123,271 @@ def split_partial(window):
     return (first, second) if first[1] % 2 else (second, first)
 
 
+# Partial load at one WINDOW, committed ahead of the traffic. The case root
+# holds tests/cases/partial.*.hex, since the bench reads its cases from there.
+def window_case(root, value):
+    sys.path.append(str(ROOT / "tests"))
+    import gen_cases
+
+    case = gen_cases.Case("partial", CASE_SEED)
+    case.start()
+    case.configure({gen_cases.WINDOW: value})
+    case.traffic("partial")
+    case.run(CASE_CYCLES)
+    (root / "tests/cases").mkdir(parents=True, exist_ok=True)
+    with contextlib.redirect_stdout(io.StringIO()):
+        gen_cases.write_case(case, root / "tests/cases")
+
+
 def power_of(report):
-    total = macro = pad = None
+    groups = {}
     for line in Path(report).read_text().splitlines():
         fields = line.split()
         if len(fields) >= 5 and fields[0] in ("Total", "Macro", "Pad"):
-            value = float(fields[4])
-            if fields[0] == "Total":
-                total = value
-            elif fields[0] == "Macro":
-                macro = value
-            else:
-                pad = value
-    if total is None or macro is None or pad is None:
+            groups[fields[0]] = float(fields[4])
+    if len(groups) != 3:
         raise CheckError(f"no power groups in {report}")
-    return total - macro - pad
+    return groups["Total"] - groups["Macro"] - groups["Pad"]
 
 
-def annotated_share(report):
+def unannotated(report):
     text = Path(report).read_text()
-    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
-    counts = [int(value) for value in re.findall(r"^\w+\s+(\d+)\s*$", text, re.M)]
-    if unannotated is None or not counts:
+    count = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    if count is None or not re.search(r"^vcd\s+\d+", text, re.M):
         raise CheckError(f"no activity annotation counts in {report}")
-    total = sum(counts)
-    return 1.0 - int(unannotated.group(1)) / total
+    return int(count.group(1))
 
 
-def measure(name, test, window, paths):
+# The trace is cut at each length in turn, so that one run gives every cut.
+def cut_trace(trace, cut_ps, target):
+    with open(trace, "rb") as source, open(target, "wb") as output:
+        for line in source:
+            if line[:1] == b"#" and int(line[1:]) > cut_ps:
+                break
+            output.write(line)
+        output.write(b"#%d\n" % cut_ps)
+
+
+def measure(name, test, window, paths, cwd=ROOT):
     out = paths["out"] / name
     out.mkdir(parents=True, exist_ok=True)
     start = time.time()
     log = out / "sim.log"
+    trace = out / "window.vcd"
     code = run(["vvp", "-n", str(paths["sim"]), f"+test={test}", f"+period_ns={CLK_NS}",
-                f"+dump_file={out / 'window.vcd'}", f"+dump_from_ns={window[0]:.3f}", f"+dump_to_ns={window[1]:.3f}"],
-               log, 3600)
+                f"+dump_file={trace}", f"+dump_from_ns={window[0]:.3f}", f"+dump_to_ns={window[1]:.3f}"],
+               log, 3 * 3600, cwd=cwd)
     text = log.read_text()
     if code != 0 or "WINDOW " not in text or "BENCH FAIL" in text or "mismatch" in text:
         raise CheckError(f"the netlist run {test} failed before the end of its window, see {log}")
     simulated = time.time() - start
+    with open(trace, "ab") as output:
+        output.write(b"#%d\n" % round(1000 * window[1]))
+
+    cycles = round((window[1] - window[0]) / CLK_NS)
+    lengths = [cut for cut in paths["cuts"] if cut < cycles] + [cycles]
+    traces = []
+    for length in lengths[:-1]:
+        traces.append(out / f"window_{length}.vcd")
+        cut_trace(trace, round(1000 * (window[0] + length * CLK_NS)), traces[-1])
+    traces.append(trace)
 
     env = dict(os.environ, CHECK_STEP="power", CHECK_ODB=str(paths["odb"]), CHECK_OUT=str(out),
                CHECK_SDC=str(ROOT / "constraints/cpr_func.sdc"), CHECK_SPEF=paths["spef"],
-               CHECK_VCD=str(out / "window.vcd"))
+               CHECK_VCD=" ".join(str(path) for path in traces))
     log = out / "power.log"
     code = run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/power_ratio.tcl")],
-               log, 1800, env)
+               log, 3600, env)
     if code != 0 or "POWER REPORT WRITTEN" not in log.read_text():
         raise CheckError(f"report_power failed for {name}, see {log}")
-    share = annotated_share(out / "annotation.rpt")
-    if share < 0.95:
-        raise CheckError(f"only {100 * share:.1f}% of pins in {name} have activity from the run")
-    (out / "window.vcd").unlink()
-    return {"power": power_of(out / "power.rpt"), "annotated": share, "window": window,
-            "seconds": (simulated, time.time() - start - simulated)}
+    power = {}
+    for index, length in enumerate(lengths):
+        missing = unannotated(out / f"annotation_{index}.rpt")
+        if missing:
+            raise CheckError(f"{missing} pins in {name} have no activity from the run, see {out}/annotation_{index}.rpt")
+        power[length] = power_of(out / f"power_{index}.rpt")
+    for path in traces:
+        path.unlink()
+    return {"power": power, "window": window, "seconds": (simulated, time.time() - start - simulated)}
+
+
+# registers of each always_ff block, keyed by the clock that loads them
+def rtl_banks():
+    modules = {}
+    for source in json.loads((ROOT / "design.json").read_text())["files"]:
+        text = re.sub(r"//.*", "", (ROOT / source).read_text())
+        name = re.search(r"^module\s+(\w+)", text, re.M).group(1)
+        children = {instance: module for module, instance in
+                    re.findall(r"^\s*(\w+)\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(",
+                               text, re.M)
+                    if module not in ("module", "function", "if", "for", "assign", "always_ff")}
+        banks = collections.defaultdict(set)
+        lines = text.splitlines()
+        for number, line in enumerate(lines):
+            match = re.match(r"\s*always_ff\s*@\(posedge\s+(\w+)\)", line)
+            if not match:
+                continue
+            depth = 0
+            for body in lines[number:]:
+                depth += len(re.findall(r"\bbegin\b", body)) - len(re.findall(r"\bend\b", body))
+                target = re.match(r"\s*(\w+)(?:\s*\[[^\]]*\])*\s*<=", body)
+                if target:
+                    banks[match.group(1)].add(target.group(1))
+                if depth <= 0:
+                    break
+        modules[name] = (children, banks)
+    return modules
+
+
+def toggle_counts(coverage):
+    counts = collections.defaultdict(lambda: [0, 0])
+    for line in Path(coverage).read_text(errors="replace").splitlines():
+        match = re.match(r"C '(.*)' (\d+)$", line)
+        if not match:
+            continue
+        keys = dict(item.split("\x02", 1) for item in match.group(1).split("\x01")[1:] if "\x02" in item)
+        if keys.get("page", "").startswith("v_toggle") and "h" in keys and "o" in keys:
+            signal, direction = keys["o"].rsplit(":", 1)
+            counts[(keys["h"], signal)][0 if direction == "0->1" else 1] += int(match.group(2))
+    if not counts:
+        raise CheckError(f"no toggle counts in {coverage}")
+    return counts
+
+
+def bank_toggles(counts, modules, top):
+    signals = collections.defaultdict(dict)
+    for (scope, signal), pair in counts.items():
+        signals[scope][signal] = pair
+    banks = {}
+    for scope in signals:
+        if not scope.startswith(top):
+            continue
+        module = "cpr"
+        for part in scope[len(top):].split(".")[1:]:
+            children = modules[module][0]
+            base = re.sub(r"\[\d+\]$", "", part)
+            if base in children:
+                module = children[base]
+        if module not in modules:
+            continue
+        bits = collections.defaultdict(list)
+        for signal, pair in signals[scope].items():
+            bits[re.sub(r"(\[\d+\])+$", "", signal)].append(pair)
+        for clock, targets in modules[module][1].items():
+            for name in bits:
+                if name != clock and not name.endswith("." + clock):
+                    continue
+                prefix = name[:-len(clock)]
+                flops = toggles = 0
+                for target in targets:
+                    for level in range(prefix.count(".") + 1):
+                        qualified = ".".join(prefix.split(".")[:prefix.count(".") - level] + [target])
+                        if qualified in bits:
+                            flops += len(bits[qualified])
+                            toggles += sum(sum(pair) for pair in bits[qualified])
+                            break
+                if flops:
+                    bank = f"{scope[len(top) + 1:]}.{name}".lstrip(".")
+                    banks[bank] = (flops, bits[name][0][0], toggles)
+    return banks
+
+
+def rank_windows(out, jobs):
+    bench = build_rtl(out, jobs)
+
+    # Every module is inlined, because Verilator otherwise counts the
+    # instances of one module on one set of counters.
+    code = run(["verilator", "--binary", "--timing", "--coverage-toggle", "--flatten", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                "-Wno-ZERODLY", "-j", str(jobs), "--top-module", "power_window", "-Mdir", str(out / "toggle"),
+                "-o", "bench", *[str(ROOT / name) for name in TEST_BENCH], str(ROOT / "tests/power_window.sv"),
+                *design_sources()], out / "toggle_build.log", 900)
+    if code != 0:
+        raise CheckError(f"the RTL toggle bench did not build, see {out / 'toggle_build.log'}")
+    modules = rtl_banks()
+    table = {}
+    for value in range(1, 17):
+        root = out / f"window_{value:02d}"
+        window_case(root, value)
+        start, end = rtl_window(bench, "partial", "partial_load", root / "rtl_partial.log", root)
+        window = (start + SETTLE_CYCLES * CLK_NS, min(end, start + (SETTLE_CYCLES + max(CUTS)) * CLK_NS))
+        coverage = root / "toggles.dat"
+        log = root / "toggles.log"
+        run([str(out / "toggle" / "bench"), "+test=partial", f"+period_ns={CLK_NS}", f"+dump_file={coverage}",
+             f"+verilator+coverage+file+{coverage}", f"+dump_from_ns={window[0]:.3f}",
+             f"+dump_to_ns={window[1]:.3f}"], log, 300, cwd=root)
+        if "WINDOW " not in log.read_text() or not coverage.is_file():
+            raise CheckError(f"the RTL toggle run at WINDOW {value} failed, see {log}")
+        counts = toggle_counts(coverage)
+        banks = bank_toggles(counts, modules, "power_window.bench.dut")
+        if not banks:
+            raise CheckError(f"no register banks found in {coverage}")
+        cycles = round((window[1] - window[0]) / CLK_NS)
+        table[value] = (cycles, banks, sum(sum(pair) for pair in counts.values()))
+    return table
+
+
+def print_ranking(table, out):
+    lines = []
+    totals = {}
+    for value, (cycles, banks, signals) in table.items():
+        loads = sum(flops * pulses for flops, pulses, _ in banks.values())
+        toggles = sum(toggles for _, _, toggles in banks.values())
+        totals[value] = (toggles / cycles, loads / cycles, signals / cycles)
+    print("WINDOW ranking at partial load, RTL toggles a cycle over the same window")
+    print(f"{'rank':>4} {'WINDOW':>6} {'register bits':>14} {'flops clocked':>14} {'all signals':>12}")
+    for rank, value in enumerate(sorted(totals, key=lambda value: -totals[value][0]), 1):
+        print(f"{rank:4d} {value:6d} {totals[value][0]:14.1f} {totals[value][1]:14.1f} {totals[value][2]:12.1f}")
+    worst = max(totals, key=lambda value: totals[value][0])
+    print(f"register banks at WINDOW {worst} against WINDOW 16, a cycle")
+    print(f"{'bank':58} {'flops':>5} {'loads':>6} {'ref':>6} {'toggles':>8} {'ref':>8}")
+    cycles, banks, _ = table[worst]
+    reference_cycles, reference, _ = table[16]
+    for bank in sorted(banks, key=lambda bank: -(banks[bank][2] / cycles - reference.get(bank, (0, 0, 0))[2] / reference_cycles)):
+        flops, pulses, toggles = banks[bank]
+        _, reference_pulses, reference_toggles = reference.get(bank, (flops, 0, 0))
+        lines.append(f"{bank:58} {flops:5d} {pulses / cycles:6.3f} {reference_pulses / reference_cycles:6.3f} "
+                     f"{toggles / cycles:8.2f} {reference_toggles / reference_cycles:8.2f}")
+    print("\n".join(lines[:25]))
+    (out / "banks.txt").write_text("\n".join(lines) + "\n")
+    return worst, totals
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
+    parser.add_argument("--odb")
     parser.add_argument("--spef", default="")
     parser.add_argument("--case", default="")
     parser.add_argument("--out", default="build/checks/power")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--cuts", default=",".join(str(cut) for cut in CUTS),
+                        help="window lengths in cycles, the last is judged")
+    parser.add_argument("--window", type=int, nargs="*", default=[],
+                        help="also measure and judge partial load at these WINDOW values")
+    parser.add_argument("--rank", action="store_true",
+                        help="rank WINDOW 1 to 16 at partial load by RTL toggles, no netlist")
     args = parser.parse_args()
     began = time.time()
     out = (ROOT / args.out).resolve()
 
     try:
-        for tool in ("openroad", "iverilog", "vvp", "verilator"):
+        if not re.fullmatch(r"\d+(,\d+)*", args.cuts):
+            raise CheckError(f"--cuts {args.cuts} is not a list of cycle counts")
+        cuts = sorted(int(cut) for cut in args.cuts.split(","))
+        for value in args.window:
+            if not 1 <= value <= 16:
+                raise CheckError(f"WINDOW {value} is outside 1 to 16")
+        tools = ("verilator",) if args.rank else ("openroad", "iverilog", "vvp", "verilator")
+        for tool in tools:
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} not found")
+        shutil.rmtree(out, ignore_errors=True)
+        out.mkdir(parents=True)
+        if args.rank:
+            worst, _ = print_ranking(rank_windows(out, args.jobs), out)
+            verdict("RANKED", f"WINDOW {worst} toggles most at partial load, banks in {out / 'banks.txt'}")
+
+        if not args.odb:
+            raise CheckError("give --odb")
         odb = (ROOT / args.odb).resolve()
         if not odb.is_file():
             raise CheckError(f"no database {args.odb}")
@@ -193,12 +400,18 @@ def main():
         cells = sorted(glob.glob(os.environ.get("FLOW_HOME", "") + "/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v"))
         if not cells:
             raise CheckError("no ASAP7 cell models under $FLOW_HOME/platforms/asap7/verilog/stdcell")
-        shutil.rmtree(out, ignore_errors=True)
-        out.mkdir(parents=True)
 
         # windows from the RTL runs
-        windows = rtl_windows(out, args.jobs)
+        bench = build_rtl(out, args.jobs)
+        windows = {test: rtl_window(bench, test, name, out / f"rtl_{test}.log")
+                   for test, name in (("workload", "full_load"), ("partial", "partial_load"), ("idle", "idle"))}
         (odd, odd_value), (even, even_value) = split_partial(windows["partial"])
+        extra = {}
+        for value in args.window:
+            root = out / f"window_{value:02d}"
+            window_case(root, value)
+            start, end = rtl_window(bench, "partial", "partial_load", root / "rtl_partial.log", root)
+            extra[value] = (root, (start + SETTLE_CYCLES * CLK_NS, end))
 
         # netlist, with the case applied to the database
         env = dict(os.environ, CHECK_STEP="netlist", CHECK_ODB=str(odb), CHECK_OUT=str(out), CHECK_CASE=case)
@@ -214,42 +427,59 @@ def main():
         netlist = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", (out / "netlist.v").read_text())
         (out / "netlist_rvt.v").write_text(netlist)
         code = run(["iverilog", "-g2012", "-s", "power_window", "-o", str(out / "sim.vvp"),
-                    str(ROOT / "tb/cpr_tb.sv"), str(ROOT / "tests/power_window.sv"), str(out / "netlist_rvt.v"),
-                    str(ROOT / "tb/models/fakeregfile_32x46.sv"), *cells], out / "sim_build.log", 900)
+                    *[str(ROOT / name) for name in TEST_BENCH], str(ROOT / "tests/power_window.sv"),
+                    str(out / "netlist_rvt.v"), str(ROOT / "tb/models/fakeregfile_32x46.sv"), *cells],
+                   out / "sim_build.log", 900)
         if code != 0:
             raise CheckError(f"the netlist bench did not build, see {out / 'sim_build.log'}")
 
         # one run for each window, longest first
-        paths = {"out": out, "sim": out / "sim.vvp", "odb": odb, "spef": spef}
-        plan = [("full", "workload", windows["workload"]), ("partial", "partial", even),
-                ("partial_odd", "partial", odd), ("idle", "idle", windows["idle"])]
-        plan = [(name, test, (start, min(end, start + WINDOW_CYCLES * CLK_NS))) for name, test, (start, end) in plan]
-        bench = {"full": windows["workload"], "partial": even, "partial_odd": odd, "idle": windows["idle"]}
+        paths = {"out": out, "sim": out / "sim.vvp", "odb": odb, "spef": spef, "cuts": cuts}
+        plan = [("full", "workload", windows["workload"], ROOT), ("partial", "partial", even, ROOT),
+                ("partial_odd", "partial", odd, ROOT), ("idle", "idle", windows["idle"], ROOT)]
+        plan += [(f"partial_{value:02d}", "partial", window, root) for value, (root, window) in extra.items()]
+        bench_windows = {name: window for name, _, window, _ in plan}
+        plan = [(name, test, (start, min(end, start + cuts[-1] * CLK_NS)), cwd)
+                for name, test, (start, end), cwd in plan]
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = {name: pool.submit(measure, name, test, window, paths) for name, test, window in plan}
+            futures = {name: pool.submit(measure, name, test, window, paths, cwd)
+                       for name, test, window, cwd in plan}
             results = {name: future.result() for name, future in futures.items()}
     except CheckError as error:
         verdict("ERROR", str(error))
 
     full = results["full"]["power"]
-    if full <= 0:
+    if min(full.values()) <= 0:
         verdict("ERROR", "full-load power is not positive")
     labels = {"full": "full load (workload)", "partial": f"partial load, WINDOW {even_value}",
               "partial_odd": f"partial load, WINDOW {odd_value}", "idle": "idle"}
-    print(f"parasitics: {'extracted, ' + args.spef if spef else 'estimated from placement'}; corner TT, 0.7 V, 25 C")
-    print(f"{'window':26} {'bench ns':>17} {'traced ns':>17} {'std-cell mW':>12} {'of full':>8} {'sim s':>6} {'sta s':>6}")
-    for name in ("full", "partial", "partial_odd", "idle"):
+    labels.update({f"partial_{value:02d}": f"partial load, WINDOW {value} (own case)" for value in extra})
+    print(f"parasitics: {'extracted, ' + args.spef if spef else 'estimated from placement'}; "
+          f"corner TT, 0.7 V, 25 C; clocks propagated")
+    print(f"{'window':34} {'bench ns':>17} {'traced ns':>17} {'cycles':>6} {'std-cell mW':>12} {'of full':>8} "
+          f"{'sim s':>6} {'sta s':>6}")
+    ratios = {}
+    for name in labels:
         result = results[name]
-        print(f"{labels[name]:26} {bench[name][0]:8.1f} {bench[name][1]:8.1f} {result['window'][0]:8.1f} "
-              f"{result['window'][1]:8.1f} {1000 * result['power']:12.3f} {100 * result['power'] / full:7.1f}% "
-              f"{result['seconds'][0]:6.0f} {result['seconds'][1]:6.0f}")
+        for length, power in result["power"].items():
+            # a window shorter than a cut is compared with the longest full-load cut
+            reference = full.get(length, full[max(full)])
+            ratios[name] = power / reference
+            print(f"{labels[name]:34} {bench_windows[name][0]:8.1f} {bench_windows[name][1]:8.1f} "
+                  f"{result['window'][0]:8.1f} {result['window'][0] + length * CLK_NS:8.1f} {length:6d} "
+                  f"{1000 * power:12.3f} {100 * ratios[name]:7.1f}% "
+                  f"{result['seconds'][0]:6.0f} {result['seconds'][1]:6.0f}")
 
-    idle = results["idle"]["power"] / full
-    partial = results["partial"]["power"] / full
-    odd_partial = results["partial_odd"]["power"] / full
+    # Partial load is judged at its worst WINDOW among those measured.
+    idle = ratios["idle"]
+    worst = max((name for name in labels if name.startswith("partial")), key=lambda name: ratios[name])
+    partial = ratios[worst]
     word = "PASS" if idle <= IDLE_LIMIT and partial <= PARTIAL_LIMIT else "FAIL"
-    verdict(word, f"idle {100 * idle:.1f}% of full load (at most {100 * IDLE_LIMIT:.0f}%), partial {100 * partial:.1f}% "
-                  f"(at most {100 * PARTIAL_LIMIT:.0f}%), odd-WINDOW partial {100 * odd_partial:.1f}% (reported), "
+    reported = ", ".join(f"{labels[name].replace('partial load, ', '')} {100 * ratios[name]:.1f}%"
+                         for name in labels if name.startswith("partial"))
+    verdict(word, f"idle {100 * idle:.1f}% of full load (at most {100 * IDLE_LIMIT:.0f}%), partial "
+                  f"{100 * partial:.1f}% at {labels[worst].replace('partial load, ', '')} "
+                  f"(at most {100 * PARTIAL_LIMIT:.0f}%), measured {reported}, "
                   f"{'extracted' if spef else 'estimated'} parasitics, {time.time() - began:.0f} s")
 
 

@@ -35,7 +35,6 @@ foreach flavour {LVT RVT SLVT} {
 }
 read_liberty $libraries/fakeregfile_32x46.lib
 read_db $::env(CHECK_ODB)
-read_sdc $::env(CHECK_SDC)
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     puts "parasitics: extracted, $::env(CHECK_SPEF)"
@@ -44,10 +43,27 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
 }
-read_vcd -scope power_window/bench/dut $::env(CHECK_VCD)
 
-report_activity_annotation > $::env(CHECK_OUT)/annotation.rpt
-report_power -digits 6 > $::env(CHECK_OUT)/power.rpt
-report_power -digits 6
+# The tree builder escapes the slashes in the names of the buffers that it
+# hangs below the clock gates, and the trace names them with plain slashes.
+# They are renamed after the parasitics are read, which match the escaped
+# names, so that their pins take their activity from the trace.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regsub -all {\\/} [$inst getName] / plain]} {
+        $inst rename $plain
+    }
+}
+
+# the database holds the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+
+set index 0
+foreach trace $::env(CHECK_VCD) {
+    read_vcd -scope power_window/bench/dut $trace
+    report_activity_annotation -report_unannotated > $::env(CHECK_OUT)/annotation_$index.rpt
+    report_power -digits 6 > $::env(CHECK_OUT)/power_$index.rpt
+    incr index
+}
 puts "POWER REPORT WRITTEN"
 exit 0

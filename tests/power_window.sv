@@ -16,8 +16,16 @@ module power_window;
       $finish;
     end
     #(from_ns);
+`ifdef VERILATOR
+    // The RTL run counts toggles with toggle coverage, because tracing this
+    // bench stops Verilator with an internal error. The counts are cleared
+    // when the window opens and kept per instance.
+    $c("Verilated::threadContextp()->coveragep()->forcePerInstance(true);");
+    $c("Verilated::threadContextp()->coveragep()->zero();");
+`else
     $dumpfile(dump_file);
     $dumpvars(0, bench.dut);
+`endif
     #(to_ns - from_ns);
     $display("WINDOW %0.3f %0.3f", from_ns, $realtime);
     $finish;
