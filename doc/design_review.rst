@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before any design work by reading the requirements and
 the plan alone, and a second set of cases was found later by reading the same
-material. Each finding below is a failing case that could be shown on the
-plan. The specification carries the fix, and the named test or run covers it.
+material. The power grid and its feed model were reviewed the same way
+before the grid of run r08 was built (findings P1 to P6). Each finding below
+is a failing case that could be shown on the plan. The specification carries the fix, and the named test or run covers it.
 Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -134,3 +135,41 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - The request clears on the first edge of the internal ring reset and
        the shadow set from the third.
      - test ``reset_ring``
+   * - P1
+     - The chip's Pad mesh has a drop of its own. A 9.3 um Pad row fed by one
+       bump at its centre drops about 16 mV to its end crossings, which with
+       the block's 13 mV exceeds 3% in total.
+     - high
+     - None in the block. The block's limit counts from the Pad crossings to
+       the cell rails, and the integration notes give the block's own drop
+       per rail, so that the chip can size its mesh and bumps for the rest
+       of the budget.
+     - run r08 (block drop per rail under the Pad feed)
+   * - P2
+     - The feed contract named neither the Pad row width nor the V9 cut
+       pitch, and the kit's default V9 array puts cuts 0.046 um apart against
+       a 0.057 um spacing rule.
+     - medium
+     - The integration notes state the row width, the V9 cut pitch of
+       0.114 um and that every row needs its own bumps.
+     - integration notes, power feed
+   * - P3
+     - The east VSS M9 strap ended 0.489 um from the die edge, under half the
+       1.0 um spacing of wide M9 against an abutting block.
+     - low
+     - The M9 offset moved 0.02 um west.
+     - floorplan of run r08
+   * - P4
+     - The edge feed was rejected on an argument from symmetry that does
+       not hold, because the block's M9 straps stop 1.07 um inside the die
+       and Pad rows on the slice boundaries could feed them.
+     - low
+     - The edge feed is kept as a second model and its drop is reported
+       beside the Pad feed.
+     - run r08 (both models)
+   * - P5
+     - The number of Pad rows a slice was justified by the old M8 pitch.
+     - low
+     - The block's drop is given for one to ten rows a slice, and the
+       contract asks for five.
+     - run r08 (row sensitivity)

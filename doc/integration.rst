@@ -4,57 +4,283 @@ Integration notes
 
 The DSP places 28 ``cpr`` slices in one column, each taking two symbol times
 of both polarizations from the 56-symbol equalizer vector. This document
-gives what chip integration needs beyond the interface document.
+gives what chip integration needs beyond the interface document, which
+defines the ports, the ring protocol and the registers. Figures name the run
+that measured them. Every timing figure that passes through the delay-line
+macros rests on their typical-only view and is an estimate.
 
-Placement and pins
-==================
+Outline and pins
+================
 
-The slice is a rectangle of 168.4 by 113.0 um (aspect 1.5:1) with its
-equalizer pins on the west edge and its demapper pins on the east edge, lane
-by lane from south to north, so that neighbouring slices in a column do not
-cross their data. The register ring enters and leaves on the north edge, so
-the ring runs from slice to slice up the column. ``clk`` sits on the west
-edge at the southwest corner, where the spine tap of the column lands.
-``rst_n`` and the scan ports are on the south edge.
+The slice is a hard block of 168.369 by 112.972 um (CLASS BLOCK in the LEF
+abstract), wide east-west. Its equalizer pins are on the west edge and its
+demapper pins on the east edge, lane by lane from south to north at the same
+heights, so that each lane crosses the slice on one row band and neighbouring
+slices in the column do not cross their data. The ring enters and leaves on
+the north edge, so the ring runs from slice to slice up the column. Signal
+pins are 0.2 um long on the die edge, on the layers below.
 
-Clocks and resets
-=================
+.. list-table:: Pin map (pin centres, from the final database)
+   :header-rows: 1
 
-``clk`` is 1.069 GHz (0.935 ns) and ``ring_clk`` 250 MHz, asynchronous to it.
-Both run at 100 MHz in scan shift. Port timing assumes the equalizer's data
-arrives at most 420 ps after the clock at the slice's registers and that the
-demapper needs its data 375 ps before the next edge. Both are measured from
-the mean clock arrival at the slice's registers, so the chip's clock spine
-must deliver ``clk`` to the slice pin with the insertion delay of the slice
-(at most 350 ps to every register) taken into account.
+   * - interface
+     - pins
+     - edge and layer
+     - position
+   * - compute clock
+     - ``clk``
+     - west, M4
+     - y = 1.596 um, the southmost west pin
+   * - equalizer
+     - ``eq_data[79:0]``, ``eq_valid``, ``eq_frame``
+     - west, M4
+     - ``eq_data[0]`` to ``[39]`` from y = 3.084 um up, ``eq_valid`` at
+       56.268 um, ``eq_frame`` at 57.612 um, ``eq_data[40]`` to ``[79]`` up
+       to 110.796 um, about 1.34 um apart
+   * - demapper
+     - ``dm_data[79:0]``, ``dm_valid``, ``dm_frame``
+     - east, M4
+     - the same heights as the matching equalizer pins
+   * - ring input
+     - ``ring_in_valid``, ``ring_in_sop``, ``ring_in_data[7:0]``
+     - north, M5
+     - x = 42.348 to 60.348 um, 2 um apart
+   * - ring clock and reset
+     - ``ring_clk``, ``ring_rst_n``
+     - north, M5
+     - x = 62.364 and 64.332 um
+   * - ring output
+     - ``ring_out_valid``, ``ring_out_sop``, ``ring_out_data[7:0]``
+     - north, M5
+     - x = 66.348 to 84.348 um
+   * - compute reset and test controls
+     - ``rst_n``, ``scan_mode``, ``scan_en``
+     - south, M5
+     - x = 1.596, 2.604 and 4.092 um
+   * - scan
+     - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south, M5
+     - chain 8 at x = 5.580 and 7.068 um, chains 0 to 7 in pairs under the
+       middle of their eighth of the core, up to x = 158.124 um
+   * - supplies
+     - ``VDD``, ``VSS``
+     - M9 straps
+     - see Power grid
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each must
-stay low for its minimum length in the specification. Either may be asserted
-alone. The ring may be reset while the data path runs on.
+Clocks
+======
+
+``clk`` is 1.069 GHz (0.935 ns) in function and 100 MHz in scan shift. Its
+pin is the southmost pin of the west edge, where the spine tap of the
+column lands. A buffer on the pin drives a trunk to the core centre, and a
+balanced tree of 16 taps carries the clock gates, each two buffer levels
+above its registers. ``ring_clk`` (250 MHz, asynchronous to ``clk``) enters
+on the north edge and has a tree of its own.
+
+.. list-table:: Clock tree of run r08 (``make check-clock``, extracted parasitics)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, latest register
+     - ``clk`` skew
+     - ``ring_clk`` insertion
+     - ``ring_clk`` skew
+   * - SS (0.63 V, 100 C)
+     - 301.0 ps
+     - 51.3 ps
+     - 242.6 ps
+     - 37.9 ps
+   * - FF (0.77 V, 0 C)
+     - 188.6 ps
+     - 32.0 ps
+     - 138.8 ps
+     - 26.0 ps
+
+The mean ``clk`` arrival at the registers is 269.0 ps at SS and 169.3 ps at
+FF.
+
+The port budgets count from the mean clock arrival at the slice's registers,
+so the chip balances its spine to the slice pin with this insertion delay
+taken into account.
+
+Resets
+======
+
+``rst_n`` (south edge) and ``ring_rst_n`` (north edge) are asynchronous and
+active low. Each passes a two-flop synchroniser in its own domain, and either
+may be asserted alone. A compute reset must stay low for at least 24 ``clk``
+cycles (22.4 ns) and a ring reset for at least 8 ``ring_clk`` cycles (32 ns),
+as the specification derives. The ring may be reset while the data path runs
+on, and the active configuration then stays in use.
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget in ``func``
+     - what the neighbour must provide
+   * - ``eq_*``
+     - 420 ps input delay against ``clk``
+     - the equalizer's data valid at most 420 ps after the clock edge at
+       the slice's registers
+   * - ``dm_*``
+     - 375 ps output delay
+     - the demapper captures at most 375 ps before the next edge
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2.0 ns against ``ring_clk``
+     - the neighbouring slice's ring register, one hop away
+   * - ``scan_*``
+     - static in ``func``, 3 ns in ``shift`` at 10 ns
+     - the tester's scan ports through the chip's test logic
 
 Register ring
 =============
 
-The slices form one daisy chain. Slice ``n`` of the chain is addressed with
-hop count ``n``. A packet that reaches its slice leaves it as done, so the
-firmware at the end of the ring sees every addressed packet once, with the
-read data in place. A broadcast write reaches every slice and is the way to
-commit a new configuration to all slices at once.
+The slices form one daisy chain of 8-bit beats. Slice ``n`` of the chain is
+addressed with hop count ``n``, and each slice that passes a packet on
+decrements its hop count. The slice that executes a packet forwards its
+header as operation done (code 0) with hop count 0, and later slices pass a
+done packet unchanged, so the firmware at the end of the ring sees every
+addressed packet once, with read data in place. A broadcast write reaches
+every slice, which is the way to commit a new configuration to all slices at
+once. Each slice delays the ring by one ``ring_clk`` cycle.
+
+Scan
+====
+
+Nine chains replace every flip-flop except the synchroniser stages: eight on
+``clk`` of 494 flops each (``scan_in[0:7]``, ``scan_out[0:7]``, one chain for
+each eighth of the core from west to east) and one on ``ring_clk`` of 164
+flops (``scan_in[8]``, ``scan_out[8]``). ``scan_mode`` and ``scan_en`` at 1
+select shift, with both clocks at 100 MHz. SDFH flops have only an inverted
+output, so every stage of a chain inverts its data (``make check-scan`` shifts
+every chain). Each ``scan_out`` is driven
+by a buffer next to its pin.
 
 Power grid
 ==========
 
-The slice's supply pins are its M9 straps (VDD and VSS, 1.6 um wide on a
-21.6 um pitch). The chip mesh joins them from above. M8 and M9 carry no
-signals inside the slice. The slice's own static drop is budgeted within 3%
-of the supply, which the chip must leave when it shares out its own budget.
+The slice's supply pins are its M9 straps, 1.6 um wide on a 10.8 um pitch
+for each net, VDD and VSS interleaved and 1.0 um apart, running north-south
+from y = 1.071 um to y = 111.789 um. M8 and M9 carry no signals inside the
+slice.
+
+The chip delivers VDD and VSS on the Pad layer, the only layer above the
+slice's M9. Its Pad straps run east-west across the column and join every
+M9 strap of the same net that they cross through a V9 array. The slices of
+the column are identical, so the Pad mesh repeats with the slice pitch of
+112.972 um. The slice is signed off with five VDD and five VSS Pad straps a
+slice, 22.594 um apart for each net, VDD at y = 22.594 (i + 1/4) um and VSS
+at y = 22.594 (i + 3/4) um above the slice's south edge (i = 0 to 4). These
+are the feed points of the sign-off IR check. The 3% static drop of the
+slice counts from these crossings to the cell rails. The drop in the Pad
+mesh, the bumps and the package is the chip's share and comes on top, so the
+chip sizes its mesh for what remains of its own budget after the slice's
+figure below.
+
+Each Pad strap must be at least 2.3 um wide, so that the Pad layer stays above
+its 20% minimum density, and at most 9.3 um, so that neighbouring straps keep
+the 2.0 um Pad spacing. The V9 arrays need a cut pitch of at least 0.114 um,
+because the kit's default array puts cuts 0.046 um apart against a 0.057 um
+spacing rule. VDD and VSS straps alternate on the top layer, so every Pad
+strap needs bumps of its own.
+
+The block's drop depends on how many Pad straps cross it. The table gives
+estimates on the grid of run r08 with the per-instance power of run r06
+(65.7 mW), and the signed-off figure for five straps. A strap on each slice boundary shared with the neighbour is the
+one-row case of the sign-off IR model used up to run r07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad straps a slice, each net
+     - VDD drop
+     - VSS drop
+   * - 1, on the slice boundaries
+     - 3.45%
+     - 2.89%
+   * - 2
+     - 2.49%
+     - 2.56%
+   * - 5 (signed off)
+     - 1.58% (sign-off, run r08)
+     - 1.51% (sign-off, run r08)
+
+Delay-line macros
+=================
+
+Four ``fakeregfile_32x46`` macros of the kit sit in one column at about 76%
+of the width, mirrored so that their pins face east. The kit ships no GDS for
+them (the flow merges an empty cell), so the integrator merges the macro
+layout that the chip's memory supplier delivers for this view. The kit's
+Liberty view is typical only (218 ps clock-to-output, 50 ps setup and hold),
+and the flow and sign-off use it at SS and FF with a 10% derate. Every macro
+input carries at least 25 ps of fast-corner hold margin in the flow. The
+macro clock pins hang on the register tree.
 
 Hand-off views
 ==============
 
-The hand-off set is the GDS, the LEF abstract, Liberty models at SS and FF
-(each written in a session with one corner loaded), the netlist, the SPEF of
-each corner and the SDC of each mode. The flow writes the GDS, the netlist
-and the SPEF in its final stage. The LEF abstract and the Liberty models are
-not produced yet. The four ``fakeregfile_32x46`` macros have only a typical
-timing view, so every timing figure that passes through them is an estimate.
+``make views`` builds every view from the final database. The LEF abstract
+and the Liberty models are committed in ``views/``, and sign-off compares them
+with a fresh build. GDS, netlists and SPEF are built by make and not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``build/views/cpr.gds``
+     - macros empty, see above
+   * - abstract
+     - ``views/cpr.lef``
+     - pins on their layers, VDD and VSS on the M9 straps, M1 to M9 blocked
+       over the whole outline
+   * - timing, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``views/cpr_ss.lib``, ``views/cpr_ff.lib``
+     - ``func`` mode, extracted parasitics, one corner a session, written
+       from the SDC without a driving cell; leakage at the corner
+   * - netlist
+     - ``build/views/cpr.v``, ``build/views/cpr_physical.v``
+     - without and with tap and fill cells
+   * - parasitics
+     - ``build/views/cpr_ss.spef``, ``build/views/cpr_ff.spef``
+     - ASAP7 has one set of extraction rules, so both are the same
+       extraction
+   * - constraints
+     - ``build/views/cpr_func.sdc``, ``build/views/cpr_shift.sdc``
+     - as signed off
+
+``make check-views`` reads every view back: the LEF against the database,
+the Liberty against flat timing of the block at the same corner, and the SPEF
+against the netlist. The Liberty must agree with flat timing within 5 ps on
+every input's setup and hold and every output's clock-to-output. The limit
+is below the 8 ps hold uncertainty, and outputs on buffered nets differ by
+under 2 ps from table interpolation. The models carry one clock-to-output an
+output (the late one), which the top also uses for hold: the flat block's
+early clock-to-output is up to 23 ps earlier at SS and up to 13 ps at FF, so
+a top timed with the models sees that much more hold margin at these outputs
+than it has. The models carry no derates, so the top applies its own OCV.
+
+Known misses
+============
+
+- Partial load reads 65.1% of full load at ``WINDOW`` 1 against the 60%
+  target (54.3% at ``WINDOW`` 16, 59.7% at 15). The causes are in the frozen
+  RTL and are named in run r10. By RTL toggles the even values from 4
+  up rank with ``WINDOW`` 16; only 1, 2, 15 and 16 were measured on the
+  netlist.
+- The figures of run r08 come from its routed database with the supplies of
+  the nine scan-output buffers connected after routing. The flow now
+  connects them when the chains are stitched, and its rerun from placement
+  was not finished, so the views of this release were written from that
+  database.
+- The delay-line macros have a typical-only view and no layout in the kit.
+- The Liberty models give one clock-to-output per output, the late one.
+- The ECO stage was not run to its end (run r09).

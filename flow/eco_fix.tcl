@@ -3,28 +3,155 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 
 # extracted parasitics
-# The SPEF was written after the final report renamed some nets, so the same renaming is applied before it is read.
+# The SPEF was written after the final report renamed some nets, so the same renaming is applied before it is read. A later round reads the extraction that closed the round before it.
+set round $::env(ECO_ROUND)
+set parasitics $::env(ECO_PARASITICS)
+if {$round > 1} {
+    set parasitics $::env(OBJECTS_DIR)/6_eco_round[expr {$round - 1}].spef
+}
 source $::env(CPR_FLOW)/eco.tcl
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_PARASITICS)
+    read_spef -corner $corner $parasitics
 }
 set_propagated_clock [all_clocks]
-report_worst_slack -min
-report_worst_slack -max
 
-remove_fillers
+proc cpr_worst_slack {corner side} {
+    set worst {}
+    foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        if {$worst eq {} || [$end slack] < $worst} {
+            set worst [$end slack]
+        }
+    }
+    return [sta::format_time $worst 2]
+}
+
+utl::info FLW 988 "round $round, before the edits: hold WNS [cpr_worst_slack fast min] ps at fast, setup WNS [cpr_worst_slack slow max] ps at slow"
+
+# scan outputs without a buffer
+# A port that placement has already buffered is driven by a buffer alone and is left as it is.
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_out\[*\]} [$bterm getName]]} continue
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [[$iterm getInst] getMaster]
+        }
+    }
+    if {[llength $drivers] == 1 && [[sta::find_liberty_cell [[lindex $drivers 0] getName]] is_buffer]} continue
+    lappend ports $bterm
+}
+
+# macro inputs under the hold margin
+# The fast corner is timed with the constraint derates, against the margin that the flow's own hold repair uses.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+proc cpr_hold_pins {margin} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [$end pin]
+        if {[$pin is_top_level_port]} continue
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        dict set pins [get_full_name $pin] $pin
+    }
+    return $pins
+}
+
+set pins [cpr_hold_pins $hold_margin]
+utl::info FLW 983 "round $round: [llength $ports] scan outputs without a buffer, [dict size $pins] macro pins under $hold_margin ps of hold"
+
+if {![llength $ports] && ![dict size $pins]} {
+    utl::info FLW 989 "nothing to fix, so the database is passed on unchanged"
+    utl::info FLW 987 "eco written to $::env(RESULTS_DIR)/6_1_fill.odb"
+    return
+}
+
+# filler runs by row
+# New cells go only on sites that fillers hold, nearest their target, so that every routed cell keeps its place and only the fillers under a new cell are removed.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set fillers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+dict for {row_y cells} $fillers {
+    dict set fillers $row_y [lsort -integer -index 0 $cells]
+}
+set removed_spans {}
+set farthest 0
+
+proc cpr_place_on_fill {inst x y} {
+    global fillers row_orient site_width removed_spans farthest
+    set width [[$inst getMaster] getWidth]
+    set rows [lsort -integer -index 0 [lmap row_y [dict keys $fillers] {list [expr {abs($row_y - $y)}] $row_y}]]
+    set best {}
+    foreach row $rows {
+        lassign $row distance_y row_y
+        if {$best ne {} && $distance_y >= [lindex $best 0]} break
+        set cells [dict get $fillers $row_y]
+        lappend cells {{} {} {}}
+        set start {}
+        set end {}
+        foreach cell $cells {
+            lassign $cell x_min x_max
+            if {$start ne {} && $x_min eq $end} {
+                set end $x_max
+                continue
+            }
+            if {$start ne {} && $end - $start >= $width} {
+                set site_x [expr {min(max($x, $start), $end - $width)}]
+                set site_x [expr {$start + ($site_x - $start) / $site_width * $site_width}]
+                set cost [expr {abs($site_x - $x) + $distance_y}]
+                if {$best eq {} || $cost < [lindex $best 0]} {
+                    set best [list $cost $site_x $row_y]
+                }
+            }
+            set start $x_min
+            set end $x_max
+        }
+    }
+    if {$best eq {}} {
+        utl::error FLW 990 "no filler run is wide enough for [$inst getName]"
+    }
+
+    lassign $best cost site_x row_y
+    set farthest [expr {max($farthest, $cost)}]
+    set kept {}
+    foreach cell [dict get $fillers $row_y] {
+        lassign $cell x_min x_max filler
+        if {$x_min < $site_x + $width && $x_max > $site_x} {
+            lappend removed_spans [list $row_y $x_min $x_max]
+            odb::dbInst_destroy $filler
+        } else {
+            lappend kept $cell
+        }
+    }
+    dict set fillers $row_y $kept
+    $inst setOrient [dict get $row_orient $row_y]
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus PLACED
+}
+
+# one round
+# Each round buffers what is left, routes the touched nets and extracts the whole block. Rerouting shifts the coupling of nets beside the touched ones by a few ps, so the margin is judged only on extracted wires, and a pin that falls back under it gets a buffer in the next round. Each round runs in a session of its own because the incremental global router, started a second time in one session, tore up the wires of 64 untouched nets beside the macros.
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+define_process_corner -ext_model_index 0 X
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hold_buffer BUFx2_ASAP7_75t_R
 
-set added {}
+global_route -start_incremental
 set touched {}
 
 # scan output buffers
 # The last flop of each chain also feeds functional logic, so only the port is moved onto the buffer's output net.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {![regexp {^scan_out\[(\d+)\]$} $port -> bit]} continue
+foreach bterm $ports {
+    regexp {\[(\d+)\]} [$bterm getName] -> bit
     set source [$bterm getNet]
     set output [odb::dbNet_create $block scan_out_buffered_$bit]
     set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$bit]
@@ -33,30 +160,17 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $output
     set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    lappend added $buffer
+    cpr_place_on_fill $buffer [$box xMin] [$box yMin]
     lappend touched $source $output
 }
-utl::info FLW 983 "[llength $added] scan output buffers inserted"
+set port_count [llength $ports]
+set ports {}
 
 # hold buffers on macro inputs
-# Each round buffers every macro input whose fast-corner hold slack, with the constraint derates, is under the margin. New nets carry no parasitics until the final extraction, so the timer errs short and a pin may get a second buffer.
-set hold_margin 10
-set hold_buffer BUFx2_ASAP7_75t_R
+# New nets carry no parasitics until the round's extraction, so the timer errs short and a pin may get a second buffer in a later step.
 set hold_count 0
-for {set round 1} {$round <= 3} {incr round} {
-    set pins {}
-    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
-                     -group_path_count 100000 -endpoint_path_count 1] {
-        set pin [$end pin]
-        if {[$pin is_top_level_port]} continue
-        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-        dict set pins [get_full_name $pin] $pin
-    }
-    utl::info FLW 984 "hold round $round: [dict size $pins] macro pins under $hold_margin ps"
-    if {![dict size $pins]} break
-
+for {set step 1} {$step <= 3 && [dict size $pins]} {incr step} {
+    utl::info FLW 984 "round $round, step $step: [dict size $pins] macro pins under $hold_margin ps"
     dict for {name pin} $pins {
         set iterm [sta::sta_to_db_pin $pin]
         set source [$iterm getNet]
@@ -65,30 +179,39 @@ for {set round 1} {$round <= 3} {incr round} {
         insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
             -buffer_name hold_buffer -net_name hold_net
         set output [$iterm getNet]
-        foreach driver [$output getITerms] {
-            if {[$driver isOutputSignal]} { lappend added [$driver getInst] }
-        }
+        set buffer [[$output getFirstOutput] getInst]
+        cpr_place_on_fill $buffer [$box xMax] [$box yMin]
         lappend touched $source $output
         incr hold_count
     }
+    set pins [cpr_hold_pins $hold_margin]
 }
-utl::info FLW 985 "$hold_count hold buffers inserted"
-report_worst_slack -min
-report_worst_slack -max
+utl::info FLW 985 "round $round: $port_count scan output buffers and $hold_count hold buffers inserted"
+utl::info FLW 988 "round $round before routing: hold WNS [cpr_worst_slack fast min] ps at fast, setup WNS [cpr_worst_slack slow max] ps at slow (new nets unextracted)"
+utl::info FLW 992 "[llength $removed_spans] fillers removed so far, each new cell within [ord::dbu_to_microns $farthest] um of its target"
 
-# legalize the new cells only
-# Every other cell is locked while the placer runs, so that routed cells keep their place and only the new buffers move.
-set locked {}
+# fill the sites left open
+# Only the fillers that the new cells displaced are replaced, so every new filler must lie in a removed span.
+filler_placement -prefix ECO_FILLER_${round}_ $::env(FILL_CELLS)
+set refilled 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {![string match ECO_FILLER_${round}_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set inside 0
+    foreach span $removed_spans {
+        lassign $span row_y x_min x_max
+        if {[$box yMin] == $row_y && [$box xMin] >= $x_min && [$box xMax] <= $x_max} {
+            set inside 1
+            break
+        }
     }
+    if {!$inside} {
+        utl::error FLW 997 "filler [$inst getName] was placed outside the sites that the eco opened"
+    }
+    incr refilled
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+utl::info FLW 998 "round $round: $refilled fillers placed in the sites left open"
+global_connect
 check_placement -verbose
 
 # reroute the touched nets
@@ -98,15 +221,78 @@ foreach net $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 986 "[llength $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Every other signal net must still hold its detailed wires, or the router would rebuild it.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+utl::info FLW 986 "round $round: [llength $touched] nets touched, $unrouted nets without detailed wires"
+if {$unrouted > [llength $touched]} {
+    utl::error FLW 993 "[expr {$unrouted - [llength $touched]}] untouched nets lost their wires"
+}
+
+# clock rules off for the route
+# Read back from the database, the clock nets' double-spacing rules flag some 700 spacing violations at their own pins on M1 and M2, which the router accepted when it laid those wires and cannot mend on nets that it holds. The rules are taken off for this route and put back after it, so new wires keep the default spacing to the clock nets.
+set clock_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend clock_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+utl::info FLW 999 "round $round: the spacing rules of [expr {[llength $clock_rules] / 2}] clock nets are lifted for this route"
+
+# detailed route
+# Nets that kept their wires are held in the first three passes, so only the touched nets are routed. The first two passes still visit every tile of the die, about 12 minutes each at four threads, and later ones only the tiles with violations. The debug level writes a report after every pass, the first included.
+set drc_report $::env(REPORTS_DIR)/6_eco_round${round}_drc.rpt
+file delete {*}[glob -nocomplain $drc_report*]
+set_debug_level DRT report 1
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 1 -verbose 1
+set_debug_level DRT report 0
+foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
+}
+
+# A round is clean only when the router counts no violation and its last pass report lists none.
+set count -1
+foreach report [lsort -dictionary [glob -nocomplain $drc_report-*.rpt]] {
+    regexp {\-(\d+)\.rpt$} $report -> pass
+    set stream [open $report]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    utl::info FLW 995 "round $round, route pass $pass: $count violations ([file tail $report])"
+}
+set violations [drt::detailed_route_num_drvs]
+if {$count != 0 || $violations} {
+    utl::error FLW 996 "round $round: detailed routing ended with $violations violations, the last pass report listing $count"
+}
+
+# extraction
+set parasitics $::env(OBJECTS_DIR)/6_eco_round$round.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $parasitics
+$block destroyParasitics [$block getNets]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $parasitics
+}
+set pins [cpr_hold_pins $hold_margin]
+utl::info FLW 994 "round $round extracted: hold WNS [cpr_worst_slack fast min] ps at fast, setup WNS [cpr_worst_slack slow max] ps at slow, [dict size $pins] macro pins under $hold_margin ps"
+if {[dict size $pins] && $round >= 3} {
+    utl::error FLW 991 "[dict size $pins] macro pins are still under $hold_margin ps of hold after three rounds"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 987 "eco written to $::env(RESULTS_DIR)/6_1_fill.odb"
+if {[dict size $pins]} {
+    utl::info FLW 982 "round $round written, [dict size $pins] macro pins are left for the next round"
+} else {
+    utl::info FLW 987 "eco written to $::env(RESULTS_DIR)/6_1_fill.odb"
+}

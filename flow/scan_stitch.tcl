@@ -100,9 +100,15 @@ foreach members $chains {
     lassign [cpr_core] x0 y0 x1 y1
     $buffer setLocation [cpr_dbu [expr {min(max([cpr_um [$pin xMin]], $x0), $x1 - 1.0)}]] [cpr_dbu [expr {$y0 + 0.27}]]
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells scan_out_buffer_$chain]
     utl::info FLW 951 "scan chain $chain: [llength $members] flops, buffered at its port"
     incr chain
+}
+
+# supplies of the new buffers, then no resizing of them
+# global_connect passes over cells marked dont_touch, so the mark comes last.
+global_connect
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set_dont_touch [get_cells scan_out_buffer_$chain]
 }
 
 cpr_check_timing "global placement"

@@ -100,3 +100,36 @@ latest placed or final database.
      - 889
      - 78,622
      - not read
+   * - r08
+     - 924bd22
+     - 2
+     - GDS, full sign-off, SIGNOFF PASS
+     - +3.5
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 79,188
+     - 9,815
+   * - r09
+     - 69246de
+     - 2
+     - ECO stage on the r06 database, not finished
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+   * - r10
+     - 69246de
+     - 2
+     - power reconciliation and WINDOW ranking on the r06 database
+     - +10.1
+     - 0
+     - -1.9 (FF)
+     - 0
+     - 0
+     - 78,571
+     - 9,756

@@ -281,6 +281,18 @@ for {set chain 0} {$chain < 9} {incr chain} {
         set net [[$next findITerm QN] getNet]
         if {$length > 100000} break
     }
+    # the port's own buffer
+    if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+            set buffer [$pin getInst]
+            if {[$pin isInputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
+                set output [[$buffer findITerm Y] getNet]
+                if {$output ne "NULL" && [lsearch -exact [lmap port [$output getBTerms] {$port getName}] "scan_out\[$chain\]"] >= 0} {
+                    set net $output
+                }
+            }
+        }
+    }
     if {$net eq "NULL" || [lsearch -exact [lmap port [$net getBTerms] {$port getName}] "scan_out\[$chain\]"] < 0} {
         fail "scan chain $chain does not reach scan_out\[$chain\]"
     }
