@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/cpr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci cases cases-check model-test bench functional early signoff own-checks reset-xcheck clean layout-image ir-map
+.PHONY: all ci cases cases-check model-test bench functional early signoff release own-checks reset-xcheck clean layout-image ir-map
 
 all: ci
 
@@ -31,18 +31,23 @@ functional:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off: every stage to GDS, the command, then the project's own checks
-signoff: final
+# the whole sign-off: every stage to GDS and the views, the command, then the project's own checks
+# The views are built but not copied, so that sign-off compares the committed ones with them.
+signoff: final views-built
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# the release bars on the same build
+release: final views-built
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 XCHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 reset-xcheck:
 	scripts/reset_xcheck.sh --netlist $(XCHECK_NETLIST) --out build/xcheck
 
-own-checks: reset-xcheck check-floorplan check-clock checks check-gating
+own-checks: reset-xcheck check-floorplan check-clock checks check-gating check-views
 
 # continuous integration: function, then the flow through global placement
 ci: model-test functional check-gating place check-floorplan check-floorplan-bad early

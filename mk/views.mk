@@ -29,10 +29,13 @@ VIEWS_STA = timeout 1800 sta -no_splash -threads $(VIEWS_THREADS) -exit
 # a tool run with its log, whose end is shown when it fails
 views_run = $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 
-.PHONY: views check-views check-views-bad check-views-lef check-views-lef-bad \
+.PHONY: views views-built check-views check-views-bad check-views-lef check-views-lef-bad \
 	check-views-liberty check-views-liberty-bad check-views-spef check-views-spef-bad
 
-# Every view is built from the final database, and the LEF and Liberty are copied to the committed set.
+# every view from the final database
+views-built: $(VIEWS_ALL)
+
+# the same, with the LEF and Liberty copied to the committed set
 views: $(VIEWS_ALL)
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $(VIEWS_BUILT) $(VIEWS_COMMITTED)/
