@@ -208,7 +208,59 @@ def measure(name, test, window, paths, cwd=ROOT):
         power[length] = power_of(out / f"power_{index}.rpt")
     for path in traces:
         path.unlink()
-    return {"power": power, "window": window, "seconds": (simulated, time.time() - start - simulated)}
+    split = read_split(out / "split.txt", power[lengths[-1]])
+    return {"power": power, "window": window, "seconds": (simulated, time.time() - start - simulated), "split": split}
+
+
+# standard-cell power of the judged window by group and by unit, leakage apart
+def read_split(path, total):
+    split = {"group": collections.Counter(), "unit": collections.Counter(), "macro": 0.0}
+    if not path.is_file():
+        raise CheckError(f"no power split in {path}")
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        try:
+            unit, group = fields[0], fields[1]
+            internal, switching, leakage = (float(value) for value in fields[2:])
+        except (IndexError, ValueError):
+            raise CheckError(f"unreadable line in {path}: {line}")
+        if group not in ("macro", *(name for name, _ in GROUPS)):
+            raise CheckError(f"unknown group in {path}: {line}")
+        if group == "macro":
+            split["macro"] += internal + switching + leakage
+            continue
+        split["group"][group] += internal + switching
+        split["group"]["leakage"] += leakage
+        split["unit"][unit] += internal + switching + leakage
+    if abs(sum(split["group"].values()) - total) > 1e-3 * total:
+        raise CheckError(f"the cells in {path} add up to {1000 * sum(split['group'].values()):.3f} mW, "
+                         f"not the report's {1000 * total:.3f} mW")
+    return split
+
+
+GROUPS = (("tree_above", "clock tree above the gates"), ("gates", "clock gates"),
+          ("tree_below", "clock tree below the gates"), ("flops", "flip-flops"),
+          ("combinational", "combinational logic"), ("physical", "taps and fill"), ("leakage", "leakage, every cell"))
+
+
+def print_split(results, labels, out):
+    names = list(labels)
+    heads = [labels[name].replace("partial load, ", "").replace(" (own case)", "") for name in names]
+    lines = [f"standard-cell power of the judged window in mW, corner TT",
+             f"{'group':30}" + "".join(f"{head:>22}" for head in heads)]
+    for group, label in GROUPS:
+        lines.append(f"{label:30}" + "".join(f"{1000 * results[name]['split']['group'][group]:22.3f}" for name in names))
+    lines.append(f"{'standard cells':30}" + "".join(f"{1000 * sum(results[name]['split']['group'].values()):22.3f}"
+                                                     for name in names))
+    lines.append(f"{'macros (not in the ratios)':30}" + "".join(f"{1000 * results[name]['split']['macro']:22.3f}"
+                                                               for name in names))
+    lines.append("")
+    lines.append(f"{'unit':30}" + "".join(f"{head:>22}" for head in heads))
+    full = results[names[0]]["split"]["unit"]
+    for unit in sorted(full, key=lambda unit: -full[unit]):
+        lines.append(f"{unit:30}" + "".join(f"{1000 * results[name]['split']['unit'][unit]:22.3f}" for name in names))
+    print("\n".join(lines))
+    (out / "split.txt").write_text("\n".join(lines) + "\n")
 
 
 # registers of each always_ff block, keyed by the clock that loads them
@@ -469,6 +521,8 @@ def main():
                   f"{result['window'][0]:8.1f} {result['window'][0] + length * CLK_NS:8.1f} {length:6d} "
                   f"{1000 * power:12.3f} {100 * ratios[name]:7.1f}% "
                   f"{result['seconds'][0]:6.0f} {result['seconds'][1]:6.0f}")
+
+    print_split(results, labels, out)
 
     # Partial load is judged at its worst WINDOW among those measured.
     idle = ratios["idle"]

@@ -65,5 +65,111 @@ foreach trace $::env(CHECK_VCD) {
     report_power -digits 6 > $::env(CHECK_OUT)/power_$index.rpt
     incr index
 }
+
+# clock network from the clock ports
+# Buffers and inverters ahead of the first clock gate form the tree above
+# the gates, the ones behind a gate the tree below it.
+set clock_role [dict create]
+set pending {}
+foreach port {clk ring_clk} {
+    lappend pending [list [[[ord::get_db_block] findBTerm $port] getNet] above]
+}
+while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net role
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [dict exists $clock_role [$inst getName]]} {
+            continue
+        }
+        if {[string match ICG* $master]} {
+            set next gate
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set next $role
+        } else {
+            continue
+        }
+        dict set clock_role [$inst getName] $next
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [list [$output getNet] [expr {$next eq "above" ? "above" : "below"}]]
+            }
+        }
+    }
+}
+
+# power of each cell in the last window, by unit and group
+# Repair and hold buffers outside every unit are counted with the unit of
+# the cell that they drive, found through further such buffers.
+proc cpr_unit {name} {
+    if {![regexp {^([^./]+)[./]} [string map {\\ {}} $name] -> unit]} {
+        return ""
+    }
+    regsub {\[\d+\]$} $unit {[*]} unit
+    return $unit
+}
+
+proc cpr_driven_unit {inst depth} {
+    if {$depth > 8} {
+        return ""
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+                set unit [cpr_unit [$load getName]]
+                if {$unit eq "" && [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                    set unit [cpr_driven_unit $load [expr {$depth + 1}]]
+                }
+                if {$unit ne ""} {
+                    return $unit
+                }
+            }
+        }
+        if {[llength [[$output getNet] getBTerms]]} {
+            return "(port buffers)"
+        }
+    }
+    return ""
+}
+
+set scene [sta::cmd_scene]
+set split [open $::env(CHECK_OUT)/split.txt w]
+foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set group macro
+    } elseif {[dict exists $clock_role $name]} {
+        set group [dict get {above tree_above gate gates below tree_below} [dict get $clock_role $name]]
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        set group physical
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+        set group flops
+    } else {
+        set group combinational
+    }
+    if {$group in {tree_above tree_below}} {
+        set unit "(clock tree)"
+    } elseif {$group eq "physical"} {
+        set unit "(taps and fill)"
+    } else {
+        set unit [cpr_unit $name]
+        if {$unit eq "" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+            set unit [cpr_driven_unit $inst 0]
+        }
+        if {$unit eq ""} {
+            set unit "(top level)"
+        }
+    }
+    lassign [sta::instance_power $cell $scene] internal switching leakage
+    puts $split [join [list $unit $group $internal $switching $leakage] \t]
+}
+close $split
 puts "POWER REPORT WRITTEN"
 exit 0
