@@ -33,9 +33,10 @@ early: place
 
 # the whole sign-off: every stage to GDS and the views, the command, then the project's own checks
 # The views are built but not copied, so that sign-off compares the committed ones with them.
+# Every own check runs even after one has failed.
 signoff: final views-built
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr; status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # the release bars on the same build
