@@ -64,7 +64,7 @@ utl::info FLW 983 "round $round: [llength $ports] scan outputs without a buffer,
 if {![llength $ports] && ![dict size $pins]} {
     utl::info FLW 989 "nothing to fix, so the database is passed on unchanged"
     utl::info FLW 987 "eco written to $::env(RESULTS_DIR)/6_1_fill.odb"
-    return
+    exit 0
 }
 
 # filler runs by row
@@ -139,7 +139,7 @@ proc cpr_place_on_fill {inst x y} {
 }
 
 # one round
-# Each round buffers what is left, routes the touched nets and extracts the whole block. Rerouting shifts the coupling of nets beside the touched ones by a few ps, so the margin is judged only on extracted wires, and a pin that falls back under it gets a buffer in the next round. Each round runs in a session of its own because the incremental global router, started a second time in one session, tore up the wires of 64 untouched nets beside the macros.
+# Each round buffers what is left, routes the touched nets and extracts the whole block. Rerouting shifts the coupling of nets beside the touched ones by a few ps, so the margin is judged only on extracted wires, and a pin that falls back under it gets a buffer in the next round. Each round starts a session of its own from the database that the round before wrote, because a second round in one session, after the extraction, lost the wires of 64 untouched nets.
 source $::env(FASTROUTE_TCL)
 define_process_corner -ext_model_index 0 X
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -188,7 +188,7 @@ for {set step 1} {$step <= 3 && [dict size $pins]} {incr step} {
 }
 utl::info FLW 985 "round $round: $port_count scan output buffers and $hold_count hold buffers inserted"
 utl::info FLW 988 "round $round before routing: hold WNS [cpr_worst_slack fast min] ps at fast, setup WNS [cpr_worst_slack slow max] ps at slow (new nets unextracted)"
-utl::info FLW 992 "[llength $removed_spans] fillers removed so far, each new cell within [ord::dbu_to_microns $farthest] um of its target"
+utl::info FLW 992 "round $round: [llength $removed_spans] fillers removed, each new cell within [ord::dbu_to_microns $farthest] um of its target"
 
 # fill the sites left open
 # Only the fillers that the new cells displaced are replaced, so every new filler must lie in a removed span.
@@ -275,11 +275,14 @@ if {$count != 0 || $violations} {
     utl::error FLW 996 "round $round: detailed routing ended with $violations violations, the last pass report listing $count"
 }
 
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # extraction
+# The extractor rewrites the wires of some 16,700 nets into its own order, which a later router reads as broken nets, so the database is written before it.
 set parasitics $::env(OBJECTS_DIR)/6_eco_round$round.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $parasitics
-$block destroyParasitics [$block getNets]
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $parasitics
 }
@@ -288,9 +291,6 @@ utl::info FLW 994 "round $round extracted: hold WNS [cpr_worst_slack fast min] p
 if {[dict size $pins] && $round >= 3} {
     utl::error FLW 991 "[dict size $pins] macro pins are still under $hold_margin ps of hold after three rounds"
 }
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 if {[dict size $pins]} {
     utl::info FLW 982 "round $round written, [dict size $pins] macro pins are left for the next round"
 } else {
