@@ -77,7 +77,7 @@ balanced tree of 16 taps carries the clock gates, each two buffer levels
 above its registers. ``ring_clk`` (250 MHz, asynchronous to ``clk``) enters
 on the north edge and has a tree of its own.
 
-.. list-table:: Clock tree of run r08 (``make check-clock``, extracted parasitics)
+.. list-table:: Clock tree of run r12, release 1.0 (``make check-clock``, extracted parasitics)
    :header-rows: 1
 
    * - corner
@@ -86,17 +86,17 @@ on the north edge and has a tree of its own.
      - ``ring_clk`` insertion
      - ``ring_clk`` skew
    * - SS (0.63 V, 100 C)
-     - 301.0 ps
-     - 51.3 ps
-     - 242.6 ps
-     - 37.9 ps
+     - 301.8 ps
+     - 51.6 ps
+     - 243.4 ps
+     - 38.2 ps
    * - FF (0.77 V, 0 C)
-     - 188.6 ps
-     - 32.0 ps
-     - 138.8 ps
-     - 26.0 ps
+     - 188.9 ps
+     - 31.7 ps
+     - 139.2 ps
+     - 26.2 ps
 
-The mean ``clk`` arrival at the registers is 269.0 ps at SS and 169.3 ps at
+The mean ``clk`` arrival at the registers is 269.5 ps at SS and 169.7 ps at
 FF.
 
 The port budgets count from the mean clock arrival at the slice's registers,
@@ -206,8 +206,52 @@ one-row case of the sign-off IR model used up to run r07.
      - 2.49%
      - 2.56%
    * - 5 (signed off)
-     - 1.58% (sign-off, run r08)
-     - 1.51% (sign-off, run r08)
+     - 1.58% (sign-off, run r12)
+     - 1.51% (sign-off, run r12)
+
+Power
+=====
+
+The table gives the power of one slice on the testbench's activity at TT
+(0.7 V, 25 C) with extracted parasitics, from ``make check-power`` (run r12).
+Partial load is shown at ``WINDOW`` 16 and at ``WINDOW`` 1, the worst value.
+The macro figures rest on the typical-only view and are estimates. Sign-off
+reads 66.1 mW for the whole full-load window, macros included, and adds
+1.2 mW a macro for the IR analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - of which clock network
+     - of which leakage
+     - macros
+   * - full (workload)
+     - 37.2 mW
+     - 5.8 mW
+     - 0.22 mW
+     - 23.5 mW
+   * - partial, ``WINDOW`` 16
+     - 20.2 mW (54.3%)
+     - 3.5 mW
+     - 0.24 mW
+     - 23.6 mW
+   * - partial, ``WINDOW`` 1
+     - 24.2 mW (65.1%)
+     - 3.7 mW
+     - 0.24 mW
+     - 23.6 mW
+   * - idle
+     - 1.19 mW (3.2%)
+     - 0.77 mW
+     - 0.35 mW
+     - 23.5 mW
+
+The clock network counts the tree above and below the clock gates and the
+gates. The macros read the same power at every load, because their clock
+pins take ``clk`` ahead of every clock gate and the view puts its energy
+(1.345 pJ) on each clock edge, so the chip budgets them at full power.
 
 Delay-line macros
 =================
@@ -276,11 +320,10 @@ Known misses
   RTL and are named in run r10. By RTL toggles the even values from 4
   up rank with ``WINDOW`` 16; only 1, 2, 15 and 16 were measured on the
   netlist.
-- The figures of run r08 come from its routed database with the supplies of
-  the nine scan-output buffers connected after routing. The flow now
-  connects them when the chains are stitched, and its rerun from placement
-  was not finished, so the views of this release were written from that
-  database.
+- A rebuild need not repeat the release's routes exactly. The global router
+  can write a net's guide segments in another order, and the Liberty arcs of
+  ``eq_valid`` and ``eq_frame`` then move by a few ps (3.4 ps between runs r11
+  and r12), more than sign-off's rebuilt check allows. The committed views
+  are those of the release build.
 - The delay-line macros have a typical-only view and no layout in the kit.
 - The Liberty models give one clock-to-output per output, the late one.
-- The ECO stage was not run to its end (run r09).

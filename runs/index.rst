@@ -133,3 +133,36 @@ latest placed or final database.
      - 0
      - 78,571
      - 9,756
+   * - r11
+     - 47bbec4
+     - 2
+     - GDS from placement, full sign-off, SIGNOFF PASS; power split
+     - +4.2
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 79,188
+     - 9,815
+   * - r12
+     - 5e14c7b, f3f3358
+     - 2
+     - release 1.0: clean checkout to GDS, ``--release``, SIGNOFF PASS
+     - +2.5
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 79,188
+     - 9,815
+   * - r13
+     - 69246de (database), 2043501 (ECO stage)
+     - 2
+     - ECO stage on the r06 database, two rounds, clean
+     - +10.1
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 78,629
+     - not read
