@@ -752,7 +752,8 @@ carries two symbols a cycle, so ``LANES = 2`` is the value. It places 78,571
 standard cells (run r06), 57% above the estimate. The excess lies in the
 arithmetic that the reference model fixes, and the design is neither padded
 nor cut toward the estimate. The table counts the standard cells of run r06
-by unit (``scripts/unit_cells.tcl``), without tap and fill cells.
+by unit (``scripts/unit_cells.tcl``), without tap and fill cells. The release
+database (run r12) places 79,188, after the closure flow of run r08.
 
 .. list-table::
    :header-rows: 1
