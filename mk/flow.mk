@@ -69,9 +69,12 @@ $(FLOW_STAMP_floorplan): | $(FLOW_STAMP_synth)
 	$(ORFS) do-floorplan
 	$(call flow_end,floorplan)
 
+# Global placement runs on one thread. At eight its result changed from run to run on the same input
+# (run r14), and every later stage followed, while one thread gave the same database twice.
 $(FLOW_STAMP_place): | $(FLOW_STAMP_floorplan)
 	$(call flow_begin,place)
-	$(ORFS) do-place
+	$(ORFS) NUM_CORES=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_end,place)
 
 $(FLOW_STAMP_cts): | $(FLOW_STAMP_place)
