@@ -287,7 +287,8 @@ committed.
      - pins on their layers, VDD and VSS on the M9 straps, M1 to M9 blocked
        over the whole outline
    * - timing, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-     - ``views/cpr_ss.lib``, ``views/cpr_ff.lib``
+     - ``views/cpr_ss.lib``, ``views/cpr_ff.lib`` (late),
+       ``views/cpr_ss_min.lib``, ``views/cpr_ff_min.lib`` (min)
      - ``func`` mode, extracted parasitics, one corner a session, written
        from the SDC without a driving cell; leakage at the corner
    * - netlist
@@ -301,16 +302,105 @@ committed.
      - ``build/views/cpr_func.sdc``, ``build/views/cpr_shift.sdc``
      - as signed off
 
+Liberty models
+--------------
+
+Each corner has two models of the cell ``cpr``, written in one session. The
+late model (``cpr_ss.lib``, ``cpr_ff.lib``) comes from OpenROAD's
+``write_timing_model``. It holds the setup and hold checks of the timed
+inputs and one clock-to-output for every output, the latest arrival at the
+port. The model writer has no option for the early side, and OpenSTA takes
+the early arcs of a cell from a library read with ``read_liberty -min``, so
+the early arcs go into a library of their own. The min model
+(``cpr_ss_min.lib``, ``cpr_ff_min.lib``, libraries ``cpr_ss_min`` and
+``cpr_ff_min``) is the late model with every clock-to-output table moved by
+the early minus the late arrival at its port.
+Both arrivals are taken from flat timing of the block without derates at the
+4 fF load of the SDC. Everything else in the min model equals the late model.
+
+A top reads both models of every corner that it times, the late model for
+max and the min model for min, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max views/cpr_ss.lib
+   read_liberty -corner ss -min views/cpr_ss_min.lib
+   read_liberty -corner ff -max views/cpr_ff.lib
+   read_liberty -corner ff -min views/cpr_ff_min.lib
+
+.. list-table:: Model that each signed-off check of the top takes
+   :header-rows: 1
+
+   * - check
+     - corner
+     - model
+     - arcs used
+   * - setup
+     - SS
+     - ``cpr_ss.lib``, read with ``-max``
+     - input setup, late clock-to-output
+   * - hold
+     - SS
+     - ``cpr_ss_min.lib``, read with ``-min``
+     - input hold, early clock-to-output
+   * - hold
+     - FF
+     - ``cpr_ff_min.lib``, read with ``-min``
+     - input hold, early clock-to-output
+
+``cpr_ff.lib`` serves only the max side of the FF corner, which no target
+signs off. A top that reads the late model alone times hold with the late
+clock-to-output and sees more hold margin at the outputs than the slice
+gives. The table shows the size of that error on the release database of
+run r12 (rising outputs, flat timing without derates at 4 fF).
+
+.. list-table:: Clock-to-output from ``clk``
+   :header-rows: 1
+
+   * - port
+     - SS late
+     - SS early
+     - FF late
+     - FF early
+   * - ``scan_out[5]``
+     - 436.8 ps
+     - 406.9 ps
+     - 257.7 ps
+     - 241.7 ps
+   * - ``dm_valid``
+     - 331.6 ps
+     - 314.5 ps
+     - 197.7 ps
+     - 188.4 ps
+   * - ``dm_frame``
+     - 342.9 ps
+     - 323.4 ps
+     - 202.6 ps
+     - 192.0 ps
+   * - ``dm_data[0]``
+     - 350.0 ps
+     - 332.1 ps
+     - 207.7 ps
+     - 198.0 ps
+
+OpenSTA takes an arc that the min model lacks from the late model and only
+warns, so both models of a corner must come from the same build. The models
+carry no derates, so the top applies its own OCV.
+
+Read-back checks
+----------------
+
 ``make check-views`` reads every view back: the LEF against the database,
-the Liberty against flat timing of the block at the same corner, and the SPEF
-against the netlist. The Liberty must agree with flat timing within 5 ps on
-every input's setup and hold and every output's clock-to-output. The limit
-is below the 8 ps hold uncertainty, and outputs on buffered nets differ by
-under 2 ps from table interpolation. The models carry one clock-to-output an
-output (the late one), which the top also uses for hold: the flat block's
-early clock-to-output is up to 23 ps earlier at SS and up to 13 ps at FF, so
-a top timed with the models sees that much more hold margin at these outputs
-than it has. The models carry no derates, so the top applies its own OCV.
+the Liberty models against flat timing of the block at the same corner, and
+the SPEF against the netlist. The two models of a corner are read together as
+a top reads them, and must agree with flat timing within 5 ps on every
+input's setup and hold and every output's late and early clock-to-output. The
+limit is below the 8 ps hold uncertainty, and outputs on buffered nets differ
+by under 2 ps from table interpolation. The min model must also carry the
+same arcs as the late model and equal it outside the clock-to-output tables,
+so that each model read alone keeps the judged setup and hold checks. The
+models are judged at the 4 fF load of the SDC only.
 
 Known misses
 ============

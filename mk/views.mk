@@ -13,7 +13,7 @@ ifneq ($(filter build/flow/results/asap7/cpr/base $(FLOW_RESULTS),$(VIEWS_RESULT
 $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_RESULTS)/6_final.gds: | $(FLOW_STAMP_final)
 endif
 
-VIEWS_BUILT := $(VIEWS_OUT)/cpr.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/cpr_$(corner).lib)
+VIEWS_BUILT := $(VIEWS_OUT)/cpr.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/cpr_$(corner).lib $(VIEWS_OUT)/cpr_$(corner)_min.lib)
 VIEWS_ALL := $(VIEWS_BUILT) $(VIEWS_OUT)/cpr.gds $(VIEWS_OUT)/cpr.v $(VIEWS_OUT)/cpr_physical.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/cpr_$(corner).spef) \
 	$(VIEWS_OUT)/cpr_func.sdc $(VIEWS_OUT)/cpr_shift.sdc
@@ -50,11 +50,12 @@ $(VIEWS_WORK)/cpr_func_views.sdc: constraints/cpr_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS_OUT)/cpr_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/cpr_func_views.sdc flow/views/timing_model.tcl
+# The late and the min view of a corner come from one session. Make takes the shortest stem, so cpr_ss_min.lib matches here with stem ss.
+$(VIEWS_OUT)/cpr_%.lib $(VIEWS_OUT)/cpr_%_min.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/cpr_func_views.sdc flow/views/timing_model.tcl
 	mkdir -p $(@D)
 	$(call views_run,VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_WORK)/cpr_func_views.sdc \
-		VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_LIB=$@ \
-		$(VIEWS_OPENROAD) flow/views/timing_model.tcl,$@.log)
+		VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_LIB=$(VIEWS_OUT)/cpr_$*.lib VIEWS_LIB_MIN=$(VIEWS_OUT)/cpr_$*_min.lib \
+		$(VIEWS_OPENROAD) flow/views/timing_model.tcl,$(VIEWS_OUT)/cpr_$*.lib.log)
 
 $(VIEWS_OUT)/cpr.v $(VIEWS_OUT)/cpr_physical.v &: $(VIEWS_ODB) flow/views/netlist.tcl
 	mkdir -p $(@D)
@@ -112,18 +113,23 @@ $(VIEWS_WORK)/liberty_%.table: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_WORK)/cpr_func
 
 VIEWS_CHECK_LIBERTY = CHECK_STEP=model CHECK_SDC=$(VIEWS_WORK)/cpr_func_views.sdc $(VIEWS_STA) scripts/check_views_liberty.tcl
 
-check-views-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/cpr_$(corner).lib $(VIEWS_WORK)/liberty_$(corner).table)
+check-views-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/cpr_$(corner).lib $(VIEWS_OUT)/cpr_$(corner)_min.lib $(VIEWS_WORK)/liberty_$(corner).table)
 	@failed=0; \
 	for corner in $(VIEWS_CORNERS); do \
-		CHECK_CASE= CHECK_LIBERTY=$(VIEWS_OUT)/cpr_$$corner.lib CHECK_TABLE=$(VIEWS_WORK)/liberty_$$corner.table \
+		CHECK_CASE= CHECK_LIBERTY=$(VIEWS_OUT)/cpr_$$corner.lib CHECK_LIBERTY_MIN=$(VIEWS_OUT)/cpr_$${corner}_min.lib \
+			CHECK_TABLE=$(VIEWS_WORK)/liberty_$$corner.table \
 			CHECK_OUT=$(VIEWS_WORK)/liberty_$$corner $(VIEWS_CHECK_LIBERTY) > $(VIEWS_WORK)/liberty_$$corner.log 2>&1 || failed=1; \
 		grep -v "^Warning" $(VIEWS_WORK)/liberty_$$corner.log | tail -40; \
 	done; \
 	exit $$failed
 
-check-views-liberty-bad: $(VIEWS_OUT)/cpr_ss.lib $(VIEWS_WORK)/liberty_ss.table
-	$(call views_expect_fail,CHECK_CASE=$$case CHECK_LIBERTY=$(VIEWS_OUT)/cpr_ss.lib CHECK_TABLE=$(VIEWS_WORK)/liberty_ss.table \
-		CHECK_OUT=$(VIEWS_WORK)/bad/liberty $(VIEWS_CHECK_LIBERTY),tests/cases/views_bad_arc.tcl,LIBERTY,eq_valid: rise setup)
+VIEWS_CHECK_LIBERTY_SS = CHECK_CASE=$$case CHECK_LIBERTY=$(VIEWS_OUT)/cpr_ss.lib CHECK_LIBERTY_MIN=$(VIEWS_OUT)/cpr_ss_min.lib \
+	CHECK_TABLE=$(VIEWS_WORK)/liberty_ss.table CHECK_OUT=$(VIEWS_WORK)/bad/liberty $(VIEWS_CHECK_LIBERTY)
+
+check-views-liberty-bad: $(VIEWS_OUT)/cpr_ss.lib $(VIEWS_OUT)/cpr_ss_min.lib $(VIEWS_WORK)/liberty_ss.table
+	$(call views_expect_fail,$(VIEWS_CHECK_LIBERTY_SS),tests/cases/views_bad_arc.tcl,LIBERTY,eq_valid: rise setup)
+	$(call views_expect_fail,$(VIEWS_CHECK_LIBERTY_SS),tests/cases/views_bad_early_arc.tcl,LIBERTY,dm_valid: rise early clock-to-output)
+	$(call views_expect_fail,$(VIEWS_CHECK_LIBERTY_SS),tests/cases/views_bad_early_missing.tcl,LIBERTY,dm_frame: no early clock-to-output arc)
 
 # SPEF of each corner against the netlist
 views_check_spef = CHECK_LIBS="$(call views_libs,$(1))" CHECK_NETLIST=$(VIEWS_OUT)/cpr.v CHECK_SPEF=$(VIEWS_OUT)/cpr_$(1).spef \

@@ -134,24 +134,31 @@ if {$step ne "model"} {
     verdict ERROR "CHECK_STEP is $step, not block or model"
 }
 
-# model under test
-# A bad case edits the text of a copy, so the views that make built stay as they are.
+# views under test
+# A bad case edits the text of a copy, so the views that make built stay as they are. It edits view (the late view) or min_view.
 set liberty [readable [setting CHECK_LIBERTY]]
+set min_liberty [readable [setting CHECK_LIBERTY_MIN]]
 set file [open $liberty]
 set view [read $file]
 close $file
+set file [open $min_liberty]
+set min_view [read $file]
+close $file
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
-    set original $view
+    set original [list $view $min_view]
     if {[catch {source $::env(CHECK_CASE)} message]} {
         verdict ERROR "case $::env(CHECK_CASE) does not apply: $message"
     }
-    if {$view eq $original} {
+    if {[list $view $min_view] eq $original} {
         verdict ERROR "case $::env(CHECK_CASE) changed nothing"
     }
     set liberty $work/[file tail $liberty]
-    set file [open $liberty w]
-    puts -nonewline $file $view
-    close $file
+    set min_liberty $work/[file tail $min_liberty]
+    foreach {name text} [list $liberty $view $min_liberty $min_view] {
+        set file [open $name w]
+        puts -nonewline $file $text
+        close $file
+    }
 }
 
 # flat figures
@@ -185,38 +192,120 @@ proc fault {message} {
 }
 
 # library text
-if {![regexp {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} $view -> cell_name]} {
-    verdict ERROR "$liberty has no cell"
-}
-if {![regexp {leakage_power_unit\s*:\s*"?1(pW|nW|uW|mW)"?;} $view -> unit]} {
-    verdict ERROR "$liberty has no leakage unit"
-}
-if {[regexp {cell_leakage_power\s*:\s*([-0-9.eE+]+);} $view -> model_leakage]} {
-    set model_leakage [expr {$model_leakage * [dict get {pW 1e-12 nW 1e-9 uW 1e-6 mW 1e-3} $unit]}]
-    if {abs($model_leakage - $flat_leakage) > 0.01 * $flat_leakage} {
-        fault [format "leakage is %.4g W, the flat block's %.4g W" $model_leakage $flat_leakage]
+set names {}
+foreach {role path text} [list late $liberty $view min $min_liberty $min_view] {
+    if {![regexp {^\s*library\s*\(\s*"?(\w+)"?\s*\)} $text -> library_name]} {
+        verdict ERROR "$path has no library name"
     }
-    puts [format "leakage: %.4g W, flat %.4g W" $model_leakage $flat_leakage]
-} else {
-    fault "the cell has no leakage"
+    if {![regexp {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell_name]} {
+        verdict ERROR "$path has no cell"
+    }
+    if {![regexp {leakage_power_unit\s*:\s*"?1(pW|nW|uW|mW)"?;} $text -> unit]} {
+        verdict ERROR "$path has no leakage unit"
+    }
+    dict set names $role [list $library_name $cell_name]
+    if {[regexp {cell_leakage_power\s*:\s*([-0-9.eE+]+);} $text -> model_leakage]} {
+        set model_leakage [expr {$model_leakage * [dict get {pW 1e-12 nW 1e-9 uW 1e-6 mW 1e-3} $unit]}]
+        if {abs($model_leakage - $flat_leakage) > 0.01 * $flat_leakage} {
+            fault [format "the %s view's leakage is %.4g W, the flat block's %.4g W" $role $model_leakage $flat_leakage]
+        }
+        puts [format "%s view leakage: %.4g W, flat %.4g W" $role $model_leakage $flat_leakage]
+    } else {
+        fault "the $role view's cell has no leakage"
+    }
+    foreach supply $supplies {
+        if {![regexp "pg_pin\\(\"?$supply\"?\\)" $text]} {
+            fault "supply $supply is no pg_pin of the $role view"
+        }
+    }
 }
-foreach supply $supplies {
-    if {![regexp "pg_pin\\(\"?$supply\"?\\)" $view]} {
-        fault "supply $supply is no pg_pin"
+lassign [dict get $names late] library_name cell_name
+lassign [dict get $names min] min_library_name min_cell_name
+if {$min_cell_name ne $cell_name} {
+    fault "the min view's cell is $min_cell_name, the late view's $cell_name"
+}
+if {$min_library_name eq $library_name} {
+    verdict ERROR "both views are library $library_name, so they cannot be read together"
+}
+
+# both views as a top reads them
+if {[catch {read_liberty -max $liberty} message]} {
+    verdict ERROR "$liberty does not read: $message"
+}
+if {[catch {read_liberty -min $min_liberty} message]} {
+    verdict ERROR "$min_liberty does not read: $message"
+}
+foreach name [list $library_name $min_library_name] {
+    set library [sta::find_liberty $name]
+    if {$library eq "NULL" || $library eq ""} {
+        verdict ERROR "OpenSTA has no library $name"
+    }
+    set cell [$library find_liberty_cell $cell_name]
+    if {$cell eq "NULL" || $cell eq ""} {
+        verdict ERROR "library $name has no cell $cell_name that OpenSTA reads"
+    }
+    dict set cells $name $cell
+}
+
+# arcs of the two views
+# OpenSTA times an arc that the min view lacks with the late view's arc and only warns, so the two views must carry the same arcs.
+foreach name [list $library_name $min_library_name] {
+    set arcs {}
+    foreach arc_set [[dict get $cells $name] timing_arc_sets] {
+        set from [$arc_set from]
+        set from [expr {$from eq "NULL" ? "" : [$from name]}]
+        set edges {}
+        foreach arc [$arc_set timing_arcs] {
+            lappend edges "[$arc from_edge_name] [$arc to_edge_name]"
+        }
+        dict set arcs [list $from [[$arc_set to] name] [$arc_set role]] [lsort $edges]
+    }
+    dict set view_arcs $name $arcs
+}
+set late_arcs [dict get $view_arcs $library_name]
+set min_arcs [dict get $view_arcs $min_library_name]
+dict for {key edges} $late_arcs {
+    lassign $key from to role
+    set kind [expr {$role eq "Reg Clk to Q" ? "early clock-to-output" : $role}]
+    if {![dict exists $min_arcs $key]} {
+        fault "$to: no $kind arc from $from in the min view"
+    } elseif {[dict get $min_arcs $key] ne $edges} {
+        fault "$to: the $kind arc from $from has edges [join [dict get $min_arcs $key] {, }] in the min view and [join $edges {, }] in the late view"
+    }
+}
+dict for {key edges} $min_arcs {
+    if {![dict exists $late_arcs $key]} {
+        lassign $key from to role
+        fault "$to: the min view has a $role arc from $from that the late view has not"
+    }
+}
+puts "arc sets: [dict size $late_arcs] in the late view, [dict size $min_arcs] in the min view"
+
+# rest of the min view
+# Outside its name, its comment and the clock-to-output tables, the min view must equal the late view line for line. The setup and hold checks judged below come from one view each, and a top that reads one view alone takes both from it.
+set late_lines [split $view \n]
+set min_lines [split $min_view \n]
+if {[llength $late_lines] != [llength $min_lines]} {
+    fault "the min view has [llength $min_lines] lines and the late view [llength $late_lines]"
+} else {
+    set differing {}
+    for {set index 0} {$index < [llength $late_lines]} {incr index} {
+        set late_line [lindex $late_lines $index]
+        set min_line [lindex $min_lines $index]
+        if {$late_line eq $min_line || [regexp {^\s*(library|comment)\s*[(:]} $late_line]} continue
+        set group [lindex $late_lines [expr {$index - 2}]]
+        if {[regexp {^\s*values\(} $late_line] && [regexp {^\s*cell_(rise|fall)\(} $group] && $group eq [lindex $min_lines [expr {$index - 2}]]} continue
+        lappend differing [expr {$index + 1}]
+    }
+    if {[llength $differing]} {
+        fault "the min view differs from the late view outside the clock-to-output tables, first on line [lindex $differing 0] ([llength $differing] lines in all)"
     }
 }
 
 # model in a top of its own
-if {[catch {read_liberty $liberty} message]} {
-    verdict ERROR "$liberty does not read: $message"
-}
-set cell [sta::find_liberty_cell $cell_name]
-if {$cell eq "NULL" || $cell eq ""} {
-    verdict ERROR "$liberty has no cell $cell_name that OpenSTA reads"
-}
 set buses {}
 set scalars {}
-foreach pin [get_lib_pins */$cell_name/*] {
+foreach pin [get_lib_pins $library_name/$cell_name/*] {
     set name [get_name $pin]
     if {[regexp {^(.+)\[([0-9]+)\]$} $name -> bus index]} {
         dict lappend buses $bus $index
@@ -272,7 +361,7 @@ dict for {name clock} $expected_sources {
         fault "clock $clock does not reach pin $name"
         continue
     }
-    set capacitance [get_property [get_lib_pins */$cell_name/$name] capacitance]
+    set capacitance [get_property [get_lib_pins $library_name/$cell_name/$name] capacitance]
     if {![string is double -strict $capacitance] || $capacitance <= 0} {
         fault "clock pin $name has no capacitance"
     }
@@ -303,11 +392,13 @@ puts "held by case analysis: [join [dict keys $expected_held] {, }]"
 
 # arcs against the flat block
 # Input setup and hold are scalar checks taken from the same paths, so they agree to rounding. Clock-to-output is a table over the load, which the model interpolates, and a load on one port that slows another (an unbuffered scan output on a data register) is seen only in the flat block.
-# The model holds one clock-to-output, the late one, which the timer uses for hold too. The early arrival at the outputs is printed and left unjudged.
+# Setup and late clock-to-output come from the late view, hold and early clock-to-output from the min view.
 set tolerance_ps 5.0
-set worst {0.0 {}}
-set early {0.0 {}}
-set compared 0
+set kinds {setup hold "late clock-to-output" "early clock-to-output"}
+foreach kind $kinds {
+    dict set worst $kind {0.0 {}}
+    dict set compared $kind 0
+}
 dict for {key slack} $expected {
     lassign $key name side edge clock
     set kind [expr {[dict get $expected_ports $name] eq "input" ? ($side eq "max" ? "setup" : "hold") : ($side eq "max" ? "late clock-to-output" : "early clock-to-output")}]
@@ -316,29 +407,30 @@ dict for {key slack} $expected {
         continue
     }
     set difference [expr {[dict get $figures $key] - $slack}]
-    if {$kind eq "early clock-to-output"} {
-        if {abs($difference) > abs([lindex $early 0])} {
-            set early [list $difference $key]
-        }
-        continue
-    }
-    if {abs($difference) > abs([lindex $worst 0])} {
-        set worst [list $difference $key]
+    if {abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+        dict set worst $kind [list $difference $key]
     }
     if {abs($difference) > $tolerance_ps} {
         fault [format "%s: %s %s to %s, slack %.1f ps in the model, %.1f ps flat" $name $edge $kind $clock [dict get $figures $key] $slack]
     }
-    incr compared
+    dict incr compared $kind
 }
 dict for {key slack} $figures {
     if {![dict exists $expected $key]} {
         fault [format "%s: the model has a %s %s arc to %s that the flat block has not" [lindex $key 0] [lindex $key 2] [lindex $key 1] [lindex $key 3]]
     }
 }
-puts [format "setup, hold and late clock-to-output: %d compared, largest difference %.2f ps at %s, tolerance %.1f ps" $compared [lindex $worst 0] [join [lindex $worst 1]] $tolerance_ps]
-puts [format "early clock-to-output, not judged: largest difference %.2f ps at %s" [lindex $early 0] [join [lindex $early 1]]]
+set total 0
+foreach kind $kinds {
+    lassign [dict get $worst $kind] difference key
+    puts [format "%s: %d compared, largest difference %.2f ps at %s, tolerance %.1f ps" $kind [dict get $compared $kind] $difference [join $key] $tolerance_ps]
+    if {[dict get $compared $kind] == 0} {
+        fault "no $kind was compared"
+    }
+    incr total [dict get $compared $kind]
+}
 
 if {[llength $faults]} {
-    verdict FAIL "$liberty disagrees with the flat block at $corner, differences: [llength $faults]"
+    verdict FAIL "$liberty and $min_liberty disagree with the flat block at $corner, differences: [llength $faults]"
 }
-verdict PASS "$liberty matches the flat block at $corner: [dict size $ports] ports, $compared arcs within $tolerance_ps ps, leakage and supplies"
+verdict PASS "$liberty and $min_liberty match the flat block at $corner: [dict size $ports] ports, $total arcs within $tolerance_ps ps, the same arc sets in both, leakage and supplies"
