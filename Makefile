@@ -1,13 +1,15 @@
 SIGNOFF_CONFIG := signoff/cpr.toml
 SIGNOFF_OUT := build/signoff
+ECO1_CONFIG := signoff/cpr_eco1.toml
 
-.PHONY: all ci cases cases-check model-test bench functional early signoff release own-checks reset-xcheck clean layout-image ir-map
+.PHONY: all ci cases cases-check model-test bench functional functional-eco1 early signoff release own-checks reset-xcheck clean layout-image ir-map
 
 all: ci
 
 include mk/flow.mk
 -include mk/checks.mk
 include mk/eco.mk
+include mk/eco1.mk
 include mk/views.mk
 include mk/gating.mk
 
@@ -27,6 +29,9 @@ bench:
 
 functional:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/functional
+
+functional-eco1: eco1-rtl
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco1_functional
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
@@ -51,7 +56,7 @@ reset-xcheck:
 own-checks: reset-xcheck check-floorplan check-clock checks check-gating check-views
 
 # continuous integration: function, then the flow through global placement
-ci: model-test functional check-gating place check-floorplan check-floorplan-bad early
+ci: model-test functional functional-eco1 check-gating place check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/signoff build/flow

@@ -529,7 +529,13 @@ Every register bank is clock-gated by the valid of the block that it holds or
 by the change that it must follow. Valid flags are gated by their own input or
 output (enable ``d | q``). The running sum follows the rule in `Running sum
 and the causal window`_, and the causal CORDIC and table follow the changed
-flag. Only the delay-line pointer and the synchronisers run ungated. The gates
+flag. From ECO eco1 on, a causal CORDIC pass starts only when the running sum
+loads with ``A`` set, because the phase register discards every other pass.
+The pre-add and product banks of the odd smoothing taps (``k`` = 1, 3, 5, 7,
+9) follow the ``d | q`` rule on their data: a bank loads when an operand of
+it is valid or non-zero, or when it holds a non-zero value to clear, and in
+reset. At partial load both entries of an odd tap are invalid, so both banks
+then hold zero. Only the delay-line pointer and the synchronisers run ungated. The gates
 are kit ICG cells behind the wrapper ``cpr_cg`` with their test enable on
 ``scan_en``.
 
@@ -619,9 +625,16 @@ The macro enables obey the same rule. ``wen_in`` is high at edge ``t+2`` and
      - a valid block enters (cycle 4), a valid inside entry leaves (cycle
        ``4+W``), or a restart
    * - ``u_cordic_causal.u_cg_fold``, ``u_cordic_causal.gen_stage[s].u_cg_stage``
-     - one edge and ``s`` edges after the running sum loads
+     - one edge and ``s`` edges after the running sum loads (eco1: loads
+       with ``A`` set)
    * - ``u_cordic_causal.u_cg_phase``, ``u_sincos_causal.u_cg_table``
      - six and seven edges after the running sum loads with ``A`` set
+   * - ``u_wiener.gen_tap[k].u_cg_pair``, odd ``k``, eco1
+     - the reset, or cycle 15 of a valid block whose entry ``h[10-k]`` or
+       ``h[10+k]`` is valid or whose pair bank holds a non-zero value
+   * - ``u_wiener.gen_tap[k].u_cg_product``, odd ``k``, eco1
+     - the reset, or cycle 16 of a valid block whose pair bank or product
+       bank holds a non-zero value
    * - ``u_cfg_xfer.u_cg_active``
      - a commit load
    * - ``u_cfg_xfer.u_cg_acknowledge``, ``u_cfg_xfer.u_cg_snapshot``
@@ -641,7 +654,9 @@ macro enables stay low. A commit at idle also enables
 ``u_cfg_xfer.u_cg_active``, ``u_runsum.u_cg_sum`` and ``u_runsum.u_cg_flag``
 for the restart, and ``u_cordic_causal.u_cg_flag``, ``u_cg_fold`` and the four
 stage gates once within nine edges of the load. The causal phase and table
-gates stay off because ``A`` is clear, so the causal estimate holds.
+gates stay off because ``A`` is clear, so the causal estimate holds. With
+eco1 only ``u_cordic_causal.u_cg_flag`` is enabled, because the restart loads
+``A`` clear and no pass starts.
 
 At partial load a valid block is captured at every other edge. Each gate of
 the first table, and each macro enable, is then enabled at alternate edges
@@ -650,8 +665,11 @@ gates are enabled at every edge, because a flag is set on each. With an even
 ``W`` a block leaves the running sum on the same alternate edges on which one
 enters, so ``u_runsum.u_cg_sum`` and the fold, stage, phase and table gates of
 the causal chain run on alternate edges too. With an odd ``W`` the leaves fall
-between the entries, and those gates are enabled at every edge. The
-configuration and ring gates behave as at idle.
+between the entries, and those gates are enabled at every edge. With eco1 and
+``W`` = 1 every other load empties the window, so the fold, stage, phase and
+table gates run on alternate edges and only ``u_runsum.u_cg_sum`` at every
+edge. The odd taps' pair and product gates stay off after the first valid
+block. The configuration and ring gates behave as at idle.
 
 RTL freeze
 ==========

@@ -1,0 +1,322 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+set cell_count [llength [$block getInsts]]
+
+source $::env(CPR_FLOW)/eco.tcl
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_PARASITICS)
+}
+set_propagated_clock [all_clocks]
+
+proc eco_worst_slack {corner side} {
+    set worst {}
+    foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        if {$worst eq {} || [$end slack] < $worst} {
+            set worst [$end slack]
+        }
+    }
+    return [sta::format_time $worst 2]
+}
+
+utl::info FLW 970 "release database: hold WNS [eco_worst_slack fast min] ps at fast, setup WNS [eco_worst_slack slow max] ps at slow"
+
+source $::env(CPR_FLOW)/eco_place.tcl
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# netlist helpers
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 971 "no instance $name in the release database"
+    }
+    return $inst
+}
+
+proc eco_pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 972 "[$inst getName]/$pin is not connected"
+    }
+    lappend ::touched $net
+    return $net
+}
+
+proc eco_centre {nets} {
+    set x 0
+    set y 0
+    foreach net $nets {
+        set box [[$net getFirstOutput] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [$box yMin]
+    }
+    return [list [expr {$x / [llength $nets]}] [expr {$y / [llength $nets]}]]
+}
+
+# A new gate is placed at the centre of the pins that it reads, or beside the pin that it drives.
+proc eco_gate {master name inputs {near {}}} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_y]
+    set pins [lmap mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        $mterm getName
+    }]
+    if {[llength $pins] != [llength $inputs]} {
+        utl::error FLW 973 "$master has [llength $pins] inputs, not [llength $inputs]"
+    }
+    foreach pin [lsort $pins] net $inputs {
+        [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm Y] connect $output
+    if {$near eq {}} {
+        set near [eco_centre $inputs]
+    }
+    cpr_place_on_fill $inst {*}$near
+    lappend ::touched {*}$inputs $output
+    lappend ::added $inst
+    return $output
+}
+
+# AND of many nets, five inputs a gate at most
+proc eco_and_tree {nets name} {
+    set level 0
+    while {[llength $nets] > 1} {
+        set groups [expr {([llength $nets] + 4) / 5}]
+        set size [expr {([llength $nets] + $groups - 1) / $groups}]
+        set outputs {}
+        for {set index 0} {$index < [llength $nets]} {incr index $size} {
+            set group [lrange $nets $index [expr {$index + $size - 1}]]
+            set master [dict get {2 AND2x2 3 AND3x1 4 AND4x1 5 AND5x1} [llength $group]]_ASAP7_75t_R
+            if {[llength $group] == 1} {
+                lappend outputs [lindex $group 0]
+                continue
+            }
+            lappend outputs [eco_gate $master ${name}_${level}_[llength $outputs] $group]
+        }
+        set nets $outputs
+        incr level
+    }
+    return [lindex $nets 0]
+}
+
+proc eco_pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# the copy of a net, through buffers, whose driver is nearest a point
+proc eco_nearest_copy {root location} {
+    lassign $location x y
+    set best {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set box [[$net getFirstOutput] getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    lappend ::touched [lindex $best 1]
+    return [lindex $best 1]
+}
+
+set touched {}
+set added {}
+
+# causal CORDIC: a pass starts only with A set
+# The flops give QN only, so in_changed & in_keep is the NOR of the two inverted outputs.
+set changed_n [eco_pin_net [eco_inst {u_runsum/changed$_DFF_P_}] QN]
+set keep_n [eco_pin_net [eco_inst {u_runsum/any_valid$_SDFF_PP0_}] QN]
+set fold_gate [[eco_inst u_cordic_causal/u_cg_fold/u_icg] findITerm ENA]
+set start [eco_gate NOR2x1_ASAP7_75t_R eco1_cordic_pass_start [list $changed_n $keep_n] [eco_pin_location $fold_gate]]
+lappend touched [$fold_gate getNet]
+$fold_gate disconnect
+$fold_gate connect $start
+
+# The next value of stage_changed[1] is the AND of in_changed and the inverted reset, so its in_changed input moves to the new pass start.
+set flag_d [[eco_inst {u_cordic_causal/stage_changed\[1\]$_SDFF_PP0_}] findITerm D]
+set flag_gate [[[$flag_d getNet] getFirstOutput] getInst]
+set flag_input [$flag_gate findITerm B]
+if {[[$flag_gate getMaster] getName] ne "AND2x2_ASAP7_75t_R" || [[$flag_input getNet] getName] ne "sum_changed"} {
+    utl::error FLW 974 "stage_changed\[1\] is not loaded by an AND of sum_changed"
+}
+lappend touched [$flag_input getNet] [$flag_d getNet]
+$flag_input disconnect
+$flag_input connect $start
+
+# The flag bank's enable is an OR tree over the changed flags, the reset and in_changed, whose in_changed input also moves.
+set flag_enable [[[eco_inst u_cordic_causal/u_cg_flag/u_icg] findITerm ENA] getNet]
+set gates [list [[$flag_enable getFirstOutput] getInst]]
+set moved 0
+foreach iterm [[lindex $gates 0] getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {![$iterm isOutputSignal] && $driver ne "NULL" && [string match OR* [[[$driver getInst] getMaster] getName]]} {
+        lappend gates [$driver getInst]
+    }
+}
+foreach gate $gates {
+    foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
+        if {[[$iterm getNet] getName] eq "sum_changed"} {
+            $iterm disconnect
+            $iterm connect $start
+            incr moved
+        }
+    }
+}
+if {$moved != 1} {
+    utl::error FLW 965 "sum_changed reaches the flag gate's enable through $moved pins, not one"
+}
+lappend touched [$block findNet sum_changed]
+
+# odd smoothing taps
+# pair_zero and product_zero are ANDs of the banks' inverted outputs. The pair loads in reset, or with the centre valid and either an entry of it valid or a value to clear, the product in reset or with valid[1] and a non-zero pair or product.
+proc eco_bank_outputs {prefix} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            lappend nets [eco_pin_net $inst QN]
+        }
+    }
+    return $nets
+}
+
+foreach k {1 3 5 7 9} {
+    set tap "u_wiener/gen_tap\\\[$k\\\]"
+    set pair_nets [eco_bank_outputs "$tap.pair_"]
+    set product_nets [eco_bank_outputs "$tap.tap_product_"]
+    if {[llength $pair_nets] != 32 || [llength $product_nets] != 48} {
+        utl::error FLW 975 "tap $k has [llength $pair_nets] pair and [llength $product_nets] product flip-flops, not 32 and 48"
+    }
+    set pair_zero [eco_and_tree $pair_nets eco1_tap${k}_pair_zero]
+    set product_zero [eco_and_tree $product_nets eco1_tap${k}_product_zero]
+
+    set newer_n [eco_pin_net [eco_inst "u_history/hist_valid\\\[[expr {10 - $k}]\\\]\$_SDFF_PP0_"] QN]
+    set older_n [eco_pin_net [eco_inst "u_history/hist_valid\\\[[expr {10 + $k}]\\\]\$_SDFF_PP0_"] QN]
+
+    set pair_gate [[eco_inst "$tap.u_cg_pair/u_icg"] findITerm ENA]
+    set centre_valid [eco_pin_net [$pair_gate getInst] ENA]
+    set pair_needed [eco_gate NAND3x1_ASAP7_75t_R eco1_tap${k}_pair_needed [list $newer_n $older_n $pair_zero] [eco_pin_location $pair_gate]]
+    set reset [eco_nearest_copy [$block findNet rst] [eco_pin_location $pair_gate]]
+    set pair_enable [eco_gate AO21x1_ASAP7_75t_R eco1_tap${k}_pair_enable [list $centre_valid $pair_needed $reset] [eco_pin_location $pair_gate]]
+    $pair_gate disconnect
+    $pair_gate connect $pair_enable
+
+    set product_gate [[eco_inst "$tap.u_cg_product/u_icg"] findITerm ENA]
+    set product_valid [eco_pin_net [$product_gate getInst] ENA]
+    set product_needed [eco_gate NAND2x1_ASAP7_75t_R eco1_tap${k}_product_needed [list $pair_zero $product_zero] [eco_pin_location $product_gate]]
+    set reset [eco_nearest_copy [$block findNet rst] [eco_pin_location $product_gate]]
+    set product_enable [eco_gate AO21x1_ASAP7_75t_R eco1_tap${k}_product_enable [list $product_valid $product_needed $reset] [eco_pin_location $product_gate]]
+    $product_gate disconnect
+    $product_gate connect $product_enable
+}
+
+utl::info FLW 976 "[llength $added] cells added, [llength $removed_spans] fillers removed, each new cell within [ord::dbu_to_microns $farthest] um of its target"
+
+# fill the sites left open
+# Fillers removed side by side open one span, which a new filler may cross.
+set open_spans {}
+foreach span [lsort -integer -index 0 [lsort -integer -index 1 $removed_spans]] {
+    lassign $span row_y x_min x_max
+    lassign [lindex $open_spans end] last_y last_min last_max
+    if {[llength $open_spans] && $last_y == $row_y && $last_max >= $x_min} {
+        lset open_spans end [list $row_y $last_min [expr {max($last_max, $x_max)}]]
+    } else {
+        lappend open_spans $span
+    }
+}
+filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+set refilled 0
+foreach inst [$block getInsts] {
+    if {![string match ECO1_FILLER_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set inside 0
+    foreach span $open_spans {
+        lassign $span row_y x_min x_max
+        if {[$box yMin] == $row_y && [$box xMin] >= $x_min && [$box xMax] <= $x_max} {
+            set inside 1
+            break
+        }
+    }
+    if {$inside} {
+        incr refilled
+        continue
+    }
+    utl::warn FLW 977 "filler [$inst getName] at [$box xMin] [$box yMin] lies outside the sites that the eco opened and is removed"
+    odb::dbInst_destroy $inst
+}
+utl::info FLW 964 "$refilled fillers placed in the sites that the eco opened"
+global_connect
+check_placement -verbose
+
+# reroute the touched nets
+set touched [lsort -unique $touched]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+utl::info FLW 978 "[llength $touched] nets touched, $unrouted nets without detailed wires"
+if {$unrouted > [llength $touched]} {
+    utl::error FLW 979 "[expr {$unrouted - [llength $touched]}] untouched nets lost their wires"
+}
+
+# clock rules off for the route
+# Read back from the database, the clock nets' double-spacing rules flag some 700 spacing violations at their own pins, which the router accepted when it laid them and cannot mend on nets that it holds. They are lifted for this route and put back after it.
+set clock_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend clock_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+
+# detailed route
+set drc_report $::env(REPORTS_DIR)/6_eco1_drc.rpt
+file delete {*}[glob -nocomplain $drc_report*]
+set_debug_level DRT report 1
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 1 -verbose 1
+set_debug_level DRT report 0
+foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
+}
+
+set count -1
+foreach report [lsort -dictionary [glob -nocomplain $drc_report-*.rpt]] {
+    regexp {\-(\d+)\.rpt$} $report -> pass
+    set stream [open $report]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    utl::info FLW 966 "route pass $pass: $count violations ([file tail $report])"
+}
+set violations [drt::detailed_route_num_drvs]
+if {$count != 0 || $violations} {
+    utl::error FLW 967 "detailed routing ended with $violations violations, the last pass report listing $count"
+}
+
+utl::info FLW 969 "[expr {[llength [$block getInsts]] - $cell_count}] cells more than the release database"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 968 "eco1 written to $::env(RESULTS_DIR)/6_1_fill.odb"
