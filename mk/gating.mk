@@ -3,12 +3,15 @@ GATING_JOBS ?= 2
 
 .PHONY: check-gating check-gating-bad
 
-# clock-gate enables of the RTL against the specification
+# Clock-gate enables against the specification. The frozen RTL is judged by
+# the release 1.0 rule and the RTL with eco/eco1.patch by the eco1 rule,
+# because make still builds the release database from the frozen RTL.
 check-gating:
-	scripts/gating_check.sh --jobs $(GATING_JOBS) --out $(GATING_WORK)
+	scripts/gating_check.sh --design frozen --jobs $(GATING_JOBS) --out $(GATING_WORK)/frozen
+	scripts/gating_check.sh --design eco1 --jobs $(GATING_JOBS) --out $(GATING_WORK)/eco1
 
-# Each recipe must end in GATING FAIL. An ERROR verdict or a pass means that
-# the check no longer sees the fault.
+# Each recipe applies on top of eco/eco1.patch and must end in GATING FAIL.
+# An ERROR verdict or a pass means that the check no longer sees the fault.
 check-gating-bad:
 	@mkdir -p $(GATING_WORK)/bad
 	@cases="$(wildcard tests/cases/gating_bad_*)"; \
@@ -16,7 +19,7 @@ check-gating-bad:
 	for case in $$cases; do \
 		name=$$(basename $${case%.*}); \
 		log=$(GATING_WORK)/bad/$$name.log; \
-		if scripts/gating_check.sh --bad $$case --jobs $(GATING_JOBS) --out $(GATING_WORK)/bad/$$name > $$log 2>&1; then \
+		if scripts/gating_check.sh --design eco1 --bad $$case --jobs $(GATING_JOBS) --out $(GATING_WORK)/bad/$$name > $$log 2>&1; then \
 			echo "$$case: the check passed a bad input, see $$log"; exit 1; \
 		fi; \
 		echo "$$case: $$(tail -n 1 $$log)"; \

@@ -2,18 +2,20 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: scripts/gating_check.sh [--bad RECIPE] [--jobs N] [--out DIR]" >&2
+  echo "usage: scripts/gating_check.sh --design frozen|eco1 [--bad RECIPE] [--jobs N] [--out DIR]" >&2
   exit 2
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+design=""
 recipe=""
 jobs=2
 out=build/checks/gating
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) [ $# -ge 2 ] || usage; design=$2; shift 2 ;;
     --bad) [ $# -ge 2 ] || usage; recipe=$2; shift 2 ;;
     --jobs) [ $# -ge 2 ] || usage; jobs=$2; shift 2 ;;
     --out) [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
@@ -21,9 +23,13 @@ while [ $# -gt 0 ]; do
   esac
 done
 [[ $jobs =~ ^[1-9][0-9]*$ ]] || usage
+case $design in
+  frozen|eco1) ;;
+  *) usage ;;
+esac
 
 verdict() {
-  echo "GATING $1 $2"
+  echo "GATING $1 $design: $2"
   [ "$1" = PASS ] && exit 0
   exit 1
 }
@@ -36,7 +42,7 @@ rm -rf "$out/rtl"
 rm -f "$out"/*.log "$out"/*.status "$out/gates.txt" "$out/gating.vvp"
 mkdir -p "$out/rtl"
 
-# design copy, with the bad recipe applied
+# design copy, with the ECO and then the bad recipe applied
 sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
   verdict ERROR "no design sources in design.json"
 copies=""
@@ -45,17 +51,22 @@ for file in $sources; do
   cp "$file" "$out/rtl/"
   copies="$copies $out/rtl/$(basename "$file")"
 done
-if [ -n "$recipe" ]; then
-  [ -f "$recipe" ] || verdict ERROR "no recipe $recipe"
-  case $recipe in
+
+apply_patch() {
+  local before
+  [ -f "$1" ] || verdict ERROR "no patch $1"
+  case $1 in
     *.patch) ;;
-    *) verdict ERROR "$recipe is not a patch" ;;
+    *) verdict ERROR "$1 is not a patch" ;;
   esac
   before=$(cat $copies | sha256sum)
-  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d "$out" -i "$(realpath "$recipe")" > "$out/patch.log" 2>&1 ||
-    verdict ERROR "$recipe does not apply to the RTL, see $out/patch.log"
-  [ "$(cat $copies | sha256sum)" != "$before" ] || verdict ERROR "$recipe leaves the RTL unchanged"
-fi
+  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d "$out" -i "$(realpath "$1")" > "$out/$2.log" 2>&1 ||
+    verdict ERROR "$1 does not apply to the RTL, see $out/$2.log"
+  [ "$(cat $copies | sha256sum)" != "$before" ] || verdict ERROR "$1 leaves the RTL unchanged"
+}
+
+[ "$design" = frozen ] || apply_patch eco/$design.patch eco_patch
+[ -z "$recipe" ] || apply_patch "$recipe" patch
 
 # Icarus does not parse a bit select on a function call, so the copy spells
 # atan(i)[0] as the size cast 1'(atan(i)), which keeps the same bit.
@@ -97,7 +108,7 @@ cases=$(ls tests/cases/*.clk.hex 2>/dev/null | sed 's|.*/||; s|\.clk\.hex$||')
 
 run_case() {
   local status=0
-  timeout 600 vvp -n "$out/gating.vvp" +test="$1" +gates="$out/gates.txt" > "$out/$1.log" 2>&1 || status=$?
+  timeout 600 vvp -n "$out/gating.vvp" +test="$1" +gates="$out/gates.txt" +rule=$design > "$out/$1.log" 2>&1 || status=$?
   echo $status > "$out/$1.status"
 }
 

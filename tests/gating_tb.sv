@@ -9,6 +9,11 @@ module gating_tb;
 
   localparam int ENTRIES = 21;
   localparam int TAPS = 11;
+
+  // must match cpr_wiener at the default LANES
+  localparam int PAIR_WIDTH = 16;
+  localparam int PRODUCT_WIDTH = 24;
+
   localparam int MACROS = 4;
   localparam int DRAIN = 30;
   localparam int RESTART_EDGES = 9;
@@ -27,6 +32,10 @@ module gating_tb;
   logic [ENTRIES-1:0] entry_enable;
   logic [TAPS-1:0]    pair_enable;
   logic [TAPS-1:0]    product_enable;
+  logic [TAPS-1:0][2*PAIR_WIDTH-1:0]    pair_next;
+  logic [TAPS-1:0][2*PAIR_WIDTH-1:0]    pair_value;
+  logic [TAPS-1:0][2*PRODUCT_WIDTH-1:0] product_next;
+  logic [TAPS-1:0][2*PRODUCT_WIDTH-1:0] product_value;
   logic [5:2]         smooth_stage_enable;
   logic [5:2]         causal_stage_enable;
   logic [MACROS-1:0]  ram_flag_enable;
@@ -51,9 +60,22 @@ module gating_tb;
     assign entry_enable[k] = bench.dut.u_history.gen_entry[k].u_cg_entry.enable;
   end
 
+  function automatic logic [PRODUCT_WIDTH-1:0] weighted(input logic signed [PAIR_WIDTH-1:0] pair,
+                                                         input logic [7:0] weight);
+    logic signed [PRODUCT_WIDTH-1:0] wide;
+    wide = pair;
+    return wide * PRODUCT_WIDTH'(weight);
+  endfunction
+
   for (genvar k = 0; k < TAPS; k++) begin : gen_tap_probe
     assign pair_enable[k]    = bench.dut.u_wiener.gen_tap[k].u_cg_pair.enable;
     assign product_enable[k] = bench.dut.u_wiener.gen_tap[k].u_cg_product.enable;
+    assign pair_next[k]      = {bench.dut.u_wiener.gen_tap[k].pair_sum_i, bench.dut.u_wiener.gen_tap[k].pair_sum_q};
+    assign pair_value[k]     = {bench.dut.u_wiener.gen_tap[k].pair_i, bench.dut.u_wiener.gen_tap[k].pair_q};
+    assign product_next[k]   = {weighted(bench.dut.u_wiener.gen_tap[k].pair_i, bench.dut.u_wiener.weights[8*k +: 8]),
+                                weighted(bench.dut.u_wiener.gen_tap[k].pair_q, bench.dut.u_wiener.weights[8*k +: 8])};
+    assign product_value[k]  = {bench.dut.u_wiener.gen_tap[k].tap_product_i,
+                                bench.dut.u_wiener.gen_tap[k].tap_product_q};
   end
 
   for (genvar s = 2; s <= 5; s++) begin : gen_stage_probe
@@ -70,6 +92,15 @@ module gating_tb;
     assign macro_read[k]       = bench.dut.u_delay.gen_ram[k].u_ram.u_macro.ren_in;
   end
 
+  // rule of the design under test
+  string rule = "";
+  logic  eco1 = 1'b0;
+
+  initial begin
+    void'($value$plusargs("rule=%s", rule));
+    eco1 = rule == "eco1";
+  end
+
   // state at the edge being judged
   int          edge_index = 0;
   logic        reset;
@@ -80,6 +111,7 @@ module gating_tb;
   logic [4:0]  window;
   logic [31:0] block = '0;
   logic [7:0]  sum_loads = '0;
+  logic [7:0]  sum_keeps = '0;
   logic        armed = 1'b0;
   int          last_capture = -1;
   int          last_load = -1000;
@@ -96,6 +128,9 @@ module gating_tb;
   int    violations = 0;
   int    gates_failed = 0;
   int    first_edge = -1;
+  int    required_loads = 0;
+  int    undecided = 0;
+  string first_undecided = "";
   string setup_error = "";
 
   task automatic enter(input string format, input int index, input logic is_instance, input logic checked);
@@ -147,6 +182,23 @@ module gating_tb;
         violation($sformatf("idle, %0d edges after the last valid block", edge_index - last_capture));
   endtask
 
+  // A reset drops the blocks and passes in flight, so a missed load is
+  // judged only out of reset.
+  task automatic require(input logic enable, input logic needed, input string reason);
+    if (!started || reset !== 1'b0 || !needed)
+      return;
+    if (enable === 1'b0)
+      violation({"missed load, ", reason});
+    else
+      required_loads++;
+  endtask
+
+  task automatic undecidable(input string reason);
+    if (undecided == 0)
+      first_undecided = $sformatf("%s at edge %0d: %s", gate_name[gate - 1], edge_index, reason);
+    undecided++;
+  endtask
+
   // gates that follow one block, and the macro enables
   task automatic block_gate(input string format, input int index, input logic enable, input int cycle,
                             input logic reset_value, input logic is_instance = 1'b1);
@@ -161,6 +213,37 @@ module gating_tb;
     enter(format, index, 1'b1, 1'b1);
     judge(enable, sum_loads[delay] || (reset_value && reset),
           $sformatf("no running-sum load at edge %0d", edge_index - delay), after_commit);
+  endtask
+
+  // eco1: a causal pass starts only on a running-sum load with A set, and
+  // every such pass loads each of its stages
+  task automatic pass_gate(input string format, input int index, input logic enable, input int delay);
+    enter(format, index, 1'b1, 1'b1);
+    judge(enable, sum_keeps[delay], $sformatf("no running-sum load with A set at edge %0d", edge_index - delay),
+          1'b1);
+    require(enable, sum_keeps[delay],
+            $sformatf("the pass of the running-sum load with A set at edge %0d", edge_index - delay));
+  endtask
+
+  // eco1: an odd tap's bank loads with its block only when the new value can
+  // differ from the held one, and must load when it does. The eco1 enables
+  // also open in reset, which clears the bank, so a load in reset is allowed
+  // as for a bank with a reset value.
+  task automatic bank_gate(input string format, input int index, input logic enable, input int cycle,
+                           input logic source, input logic [2*PRODUCT_WIDTH-1:0] next,
+                           input logic [2*PRODUCT_WIDTH-1:0] held);
+    string reason;
+    enter(format, index, 1'b1, 1'b1);
+    if (started && block[cycle] && ($isunknown(source) || $isunknown(next) || $isunknown(held))) begin
+      undecidable("bank value unknown");
+      return;
+    end
+    if (block[cycle])
+      reason = "no valid input and nothing held to clear";
+    else
+      reason = $sformatf("no valid block at cycle %0d", cycle);
+    judge(enable, (block[cycle] && (source || held != '0)) || reset === 1'b1, reason, 1'b0);
+    require(enable, block[cycle] && next != held, "the bank holds a different value");
   endtask
 
   // flag gates, restricted at idle only
@@ -192,6 +275,9 @@ module gating_tb;
     sum_enable = bench.dut.u_runsum.u_cg_sum.enable;
     gate = 0;
 
+    // A of the running-sum load on the edge before
+    sum_keeps[1] = sum_loads[1] && bench.dut.u_runsum.any_valid === 1'b1;
+
     // data path
     for (int k = 0; k < 2*LANES; k++) begin
       block_gate("u_in.gen_lane[%0d].u_cg_lane", k, lane_enable[k], 0, 1'b0);
@@ -204,8 +290,15 @@ module gating_tb;
     for (int k = 0; k < ENTRIES; k++)
       block_gate("u_history.gen_entry[%0d].u_cg_entry", k, entry_enable[k], 4 + k, 1'b0);
     for (int k = 0; k < TAPS; k++) begin
-      block_gate("u_wiener.gen_tap[%0d].u_cg_pair", k, pair_enable[k], 15, 1'b0);
-      block_gate("u_wiener.gen_tap[%0d].u_cg_product", k, product_enable[k], 16, 1'b0);
+      if (eco1 && k % 2 == 1) begin
+        bank_gate("u_wiener.gen_tap[%0d].u_cg_pair", k, pair_enable[k], 15, block[15 - k] || block[15 + k],
+                  (2*PRODUCT_WIDTH)'(pair_next[k]), (2*PRODUCT_WIDTH)'(pair_value[k]));
+        bank_gate("u_wiener.gen_tap[%0d].u_cg_product", k, product_enable[k], 16, pair_value[k] != '0,
+                  product_next[k], product_value[k]);
+      end else begin
+        block_gate("u_wiener.gen_tap[%0d].u_cg_pair", k, pair_enable[k], 15, 1'b0);
+        block_gate("u_wiener.gen_tap[%0d].u_cg_product", k, product_enable[k], 16, 1'b0);
+      end
     end
     block_gate("u_wiener.u_cg_partial_i", -1, bench.dut.u_wiener.u_cg_partial_i.enable, 17, 1'b0);
     block_gate("u_wiener.u_cg_partial_q", -1, bench.dut.u_wiener.u_cg_partial_q.enable, 17, 1'b0);
@@ -248,9 +341,15 @@ module gating_tb;
           $sformatf("no valid block at cycle 4 or 4+W (W = %0d) and no restart", window), 1'b1);
     flag_gate("u_runsum.u_cg_flag", -1, bench.dut.u_runsum.u_cg_flag.enable, 1'b1);
     flag_gate("u_cordic_causal.u_cg_flag", -1, bench.dut.u_cordic_causal.u_cg_flag.enable, 1'b1);
-    chain_gate("u_cordic_causal.u_cg_fold", -1, bench.dut.u_cordic_causal.u_cg_fold.enable, 1, 1'b0, 1'b1);
-    for (int s = 2; s <= 5; s++)
-      chain_gate("u_cordic_causal.gen_stage[%0d].u_cg_stage", s, causal_stage_enable[s], s, 1'b0, 1'b1);
+    if (eco1) begin
+      pass_gate("u_cordic_causal.u_cg_fold", -1, bench.dut.u_cordic_causal.u_cg_fold.enable, 1);
+      for (int s = 2; s <= 5; s++)
+        pass_gate("u_cordic_causal.gen_stage[%0d].u_cg_stage", s, causal_stage_enable[s], s);
+    end else begin
+      chain_gate("u_cordic_causal.u_cg_fold", -1, bench.dut.u_cordic_causal.u_cg_fold.enable, 1, 1'b0, 1'b1);
+      for (int s = 2; s <= 5; s++)
+        chain_gate("u_cordic_causal.gen_stage[%0d].u_cg_stage", s, causal_stage_enable[s], s, 1'b0, 1'b1);
+    end
     chain_gate("u_cordic_causal.u_cg_phase", -1, bench.dut.u_cordic_causal.u_cg_phase.enable, 6, 1'b1, 1'b0);
     chain_gate("u_sincos_causal.u_cg_table", -1, bench.dut.u_sincos_causal.u_cg_table.enable, 7, 1'b1, 1'b0);
     flag_gate("u_sincos_causal.u_cg_flag", -1, bench.dut.u_sincos_causal.u_cg_flag.enable, 1'b0);
@@ -289,9 +388,11 @@ module gating_tb;
     if (reset !== 1'b0) begin
       block = '0;
       sum_loads = '0;
+      sum_keeps = '0;
     end else begin
       block = {block[30:0], 1'b0};
       sum_loads = {sum_loads[6:1], sum_enable === 1'b1, 1'b0};
+      sum_keeps = {sum_keeps[6:1], 2'b00};
     end
     armed = reset !== 1'b0 || bench.dut.u_cfg_xfer.u_commit_request_sync.q !== 1'b1;
     if (reset === 1'b1)
@@ -334,8 +435,10 @@ module gating_tb;
   endtask
 
   final begin
-    if (violations > 0)
-      $display("GATING FAIL %0d gates enabled out of rule, %0d edges in all, first at edge %0d",
+    if (rule != "frozen" && rule != "eco1")
+      $display("GATING ERROR no +rule=frozen or +rule=eco1");
+    else if (violations > 0)
+      $display("GATING FAIL %0d gates out of rule, %0d edges in all, first at edge %0d",
                gates_failed, violations, first_edge);
     else if (setup_error != "")
       $display("GATING ERROR %s", setup_error);
@@ -345,9 +448,14 @@ module gating_tb;
       $display("GATING ERROR the run ended at edge %0d of %0d", edge_index, bench.clk_count);
     else if (bench.clk_mismatches + bench.ring_mismatches + bench.setup_errors > 0)
       $display("GATING ERROR the bench failed, so the run cannot pass");
+    else if (undecided > 0)
+      $display("GATING ERROR the rule is undecided at %0d edges, first %s", undecided, first_undecided);
+    else if (eco1)
+      $display("GATING PASS %0d edges, %0d gates and %0d macro enables judged by the eco1 rule, %0d required loads seen",
+               edge_index, judged_gates, judged_enables, required_loads);
     else
-      $display("GATING PASS %0d edges, %0d gates and %0d macro enables judged", edge_index, judged_gates,
-               judged_enables);
+      $display("GATING PASS %0d edges, %0d gates and %0d macro enables judged by the frozen rule", edge_index,
+               judged_gates, judged_enables);
   end
 
 endmodule
