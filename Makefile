@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/cpr.toml
 SIGNOFF_OUT := build/signoff
 ECO1_CONFIG := signoff/cpr_eco1.toml
 
-.PHONY: all ci cases cases-check model-test bench functional functional-eco1 early signoff release own-checks reset-xcheck clean layout-image ir-map
+.PHONY: all ci cases cases-check model-test bench functional functional-eco1 early signoff release own-checks own-checks-eco1 reset-xcheck clean layout-image ir-map
 
 all: ci
 
@@ -39,14 +39,18 @@ early: place
 # the whole sign-off: every stage to GDS and the views, the command, then the project's own checks
 # The views are built but not copied, so that sign-off compares the committed ones with them.
 # Every own check runs even after one has failed.
-signoff: final views-built
+# The own checks judge the ECO database, which is the hand-off.
+signoff: final views-built eco1 views-eco1-built
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cpr; status=$$?; \
-	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	signoff run $(ECO1_CONFIG) --out $(SIGNOFF_OUT)/cpr_eco1 || status=1; \
+	$(MAKE) -k --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
 
 # the release bars on the same build
-release: final views-built
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+release: final views-built eco1 views-eco1-built
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release; status=$$?; \
+	signoff run $(ECO1_CONFIG) --release --out $(SIGNOFF_OUT)/release_eco1 || status=1; \
+	exit $$status
 
 XCHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
@@ -54,6 +58,15 @@ reset-xcheck:
 	scripts/reset_xcheck.sh --netlist $(XCHECK_NETLIST) --out build/xcheck
 
 own-checks: reset-xcheck check-floorplan check-clock checks check-gating check-views
+
+# the same on the ECO database; the floorplan check reads the release's placement, which the ECO keeps
+ECO1_OWN = FLOW_RESULTS=$(ECO1_RESULTS) CHECK_RESULTS=$(ECO1_RESULTS) CHECK_WORK=build/eco1/checks \
+	VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_OUT=build/eco1/views VIEWS_COMMITTED=views/eco1
+
+own-checks-eco1: eco1
+	$(MAKE) -k --no-print-directory check-floorplan check-gating; status=$$?; \
+	$(MAKE) -k --no-print-directory $(ECO1_OWN) reset-xcheck check-clock checks check-views || status=1; \
+	exit $$status
 
 # continuous integration: function, then the flow through global placement
 ci: model-test functional functional-eco1 check-gating place check-floorplan check-floorplan-bad early

@@ -5,7 +5,10 @@ Design review
 The plan was reviewed before any design work by reading the requirements and
 the plan alone, and a second set of cases was found later by reading the same
 material. The power grid and its feed model were reviewed the same way
-before the grid of run r08 was built (findings P1 to P6). Each finding below
+before the grid of run r08 was built (findings P1 to P6). The enables of ECO
+eco1 were worked through the testbench's valid patterns, restarts, each reset
+and scan shift from the specification and the ECO's own document alone,
+before the patch was final (findings E1 to E11). Each finding below
 is a failing case that could be shown on the plan. The specification carries the fix, and the named test or run covers it.
 Test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -173,3 +176,90 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - The block's drop is given for one to ten rows a slice, and the
        contract asks for five.
      - run r08 (row sensitivity)
+   * - E1
+     - The causal change acts only where a running-sum load clears ``A``: every
+       other load at ``WINDOW`` 1 and partial load, a drain to idle, a gap of
+       ``W`` or more, and a restart with an invalid entering block. It gives
+       nothing at ``WINDOW`` 15, so the odd taps must carry that gain.
+     - note
+     - None needed. Partial load is measured at every ``WINDOW``.
+     - ``make check-power`` (all sixteen windows); tests ``numeric``,
+       ``idle``, ``partial``
+   * - E2
+     - The plan argued the causal change from release 1.0's discard at the
+       phase register. After the ECO the argument needs the coupling between
+       each stage register and its changed flag, and a phase gate that needs
+       ``stage_changed[5]``, so that a stale keep flag cannot open it.
+     - note
+     - The ECO document gives the full argument.
+     - ``make check-eco1-equiv`` (outputs of the original and the patched
+       module compared formally); ``equiv`` of the eco1 sign-off
+   * - E3
+     - Three statements of the specification became false: the fold and
+       stage enables, the gates that a commit at idle opens, and the gates
+       that run at every edge at odd ``W``.
+     - fault (text)
+     - The Power and Clock-gate enables sections give the eco1 rule.
+     - specification, Power
+   * - E4
+     - The causal flag gate kept ``in_changed`` and so loaded a zero while
+       both its input and its content were zero, against the ``d | q`` rule.
+     - risk
+     - The flag gate takes the qualified start too.
+     - ``make check-gating`` (eco1 rule)
+   * - E5
+     - The odd-tap change holds for every valid pattern, restart, weight
+       change and cancelling pair only if each held-value term covers every
+       bit of its bank, sign bits included.
+     - note
+     - The terms read all 32 pair and 48 product bits.
+     - ``equiv`` of the eco1 sign-off (netlist against the patched RTL);
+       ``make check-eco1-equiv``
+   * - E6
+     - Steady traffic never reaches the held-value terms. Only a transition
+       does, such as full to partial load, an isolated block or the first
+       block after a reset in traffic. A mutant that forces a term high
+       rebuilds release 1.0 and survives by construction.
+     - risk
+     - None in the locked testbench. Two survivors in the new terms are
+       listed in the verification plan.
+     - ``make check-gating`` recipes ``pair_held`` and ``product_held``
+       (caught in ``irregular`` and ``numeric``)
+   * - E7
+     - An enable that reads its own bank, which has no reset, stays unknown
+       for good in a four-state run at partial load, so the pair, the
+       product, ``F`` and ``dm_data`` stay unknown.
+     - high
+     - Both odd-tap enables also load in reset, which clears the banks.
+     - ``make check-gating`` (an unknown held value is an error);
+       ``make reset-xcheck`` on the ECO netlist
+   * - E8
+     - The new terms load about 400 flip-flop outputs that start the weight
+       multiplier paths, and long wires from the history flags load the
+       pre-add paths, which were within 20 ps of the period.
+     - risk
+     - Flip-flop outputs feed an AND tree grouped by location. Distant
+       signals come from a copy with at least 50 ps of slack through a new
+       buffer beside it.
+     - ``slack`` of the eco1 sign-off at SS and FF; run r15
+   * - E9
+     - Shift is unchanged, because the test enable opens every gate. Capture
+       and leaving scan with any contents give the same outputs as release
+       1.0, but nothing simulates them.
+     - note
+     - None.
+     - ``make check-scan`` (shift only)
+   * - E10
+     - Nothing compared the frozen RTL with the patched copy. The testbench
+       supports bit-exactness only on the traffic that it applies.
+     - risk
+     - A formal check compares the outputs of each changed module, original
+       against patched.
+     - ``make check-eco1-equiv``
+   * - E11
+     - The Power section lacked the held-value rule, and the OR trees add
+       toggling at full load, the denominator of both ratios.
+     - note
+     - The specification gives the rule, and full load is measured on the
+       ECO's netlist.
+     - ``make check-power``; run r15

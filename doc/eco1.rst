@@ -38,17 +38,22 @@ After the ECO a pass starts only when the running sum loads with ``A`` set:
    * - ``stage_changed[1]`` next value
      - ``in_changed`` (zero in reset)
      - ``in_changed & in_keep`` (zero in reset)
+   * - ``u_cg_flag`` enable
+     - ``in_changed | (|stage_changed) | rst``
+     - ``(in_changed & in_keep) | (|stage_changed) | rst``
 
 The stage gates follow ``stage_changed`` and are not changed. The flag gate
-``u_cg_flag`` keeps its enable, so on a pass with ``A`` clear it loads a zero
-into ``stage_changed[1]``.
+takes the same start, so that it keeps the ``d | q`` rule of the valid
+flags.
 
-The outputs are unchanged because a pass with ``A`` clear reaches the phase
-register with ``stage_keep[5]`` clear and is discarded there, and it sets
-``stage_changed[6]`` to zero, so the cos/sin table does not load either. A
-pass with ``A`` set goes through the same registers as before and meets no
-state left by a skipped pass, because every stage register of the pass is
-loaded by the pass itself. ``u_cordic_smooth`` has ``in_keep`` tied high and
+The outputs are unchanged because in release 1.0 a pass with ``A`` clear
+reaches the phase register with ``stage_keep[5]`` clear and is discarded
+there, and it sets ``stage_changed[6]`` to zero, so the cos/sin table does not
+load either. After the ECO such a pass never starts. The phase gate needs
+``stage_changed[5]`` as well as ``stage_keep[5]``, so a stale keep flag left in
+stage 5 cannot open it. A stage register loads only on an edge on which its
+changed flag is set, so a pass with ``A`` set reads only registers that the
+pass loaded itself, and it meets no state left by a skipped pass. ``u_cordic_smooth`` has ``in_keep`` tied high and
 is not changed. In scan shift the test enable opens every gate, as before.
 
 The fold and stage registers of the causal CORDIC then hold the last pass
@@ -73,10 +78,10 @@ can differ from the held one:
      - eco1
    * - ``u_cg_pair`` enable
      - ``hist_valid[10]``
-     - ``hist_valid[10] & (hist_valid[10-k] | hist_valid[10+k] | pair_held)``
+     - ``rst | (hist_valid[10] & (hist_valid[10-k] | hist_valid[10+k] | pair_held))``
    * - ``u_cg_product`` enable
      - ``valid[1]``
-     - ``valid[1] & (pair_held | product_held)``
+     - ``rst | (valid[1] & (pair_held | product_held))``
 
 ``pair_held`` is set when the pair bank holds a non-zero value
 (``pair_i`` or ``pair_q``), and ``product_held`` when the product bank does
@@ -93,17 +98,47 @@ that loads nothing holds zero only when ``product_held`` is clear. Every
 register of an odd tap therefore holds the same value as in release 1.0 on
 every edge, and its next-state function is the same.
 
-The banks have no reset. After reset they hold whatever they held before, as
-in release 1.0, and the first valid block with a non-zero held value clears
-them. A held value that is unknown in a four-state simulation makes the gate
-enable unknown until the bank has loaded once.
+The banks have no reset value, but both load in reset. An enable that reads
+its own bank would otherwise stay unknown for good in a four-state simulation
+at partial load, because an odd tap then never has a valid entry. The history
+flags clear on the first reset edge, so the pair loads zero from the second
+and the product from the third, well inside the minimum internal reset of 22
+edges. Release 1.0 reloads both banks before any use, so the extra loads in
+reset change no output.
 
 Layout
 ======
 
-The ECO adds gates only: an AND gate in the causal CORDIC, and for each odd
-tap an OR tree over the pair and product registers with the two enable
-gates. The new cells go on filler sites beside the gates that they drive, no
+The ECO adds gates only. The scan flip-flops give only an inverted output,
+so the netlist forms each term from those:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cells
+   * - ``in_changed & in_keep``
+     - one NOR2 of the two inverted outputs, which replaces ``sum_changed``
+       at the fold gate, at the AND that loads ``stage_changed[1]`` and in the
+       OR tree of the flag gate
+   * - ``pair_held``, ``product_held``
+     - AND trees of five inputs a gate at most over the inverted outputs of
+       the 32 pair and 48 product flip-flops of each odd tap, grouped by
+       location
+   * - pair enable
+     - NAND3 of the two inverted entry flags and the pair's zero flag, then
+       AO21 with ``hist_valid[10]`` and the reset
+   * - product enable
+     - NAND2 of the two zero flags, then AO21 with ``valid[1]`` and the reset
+
+The entry flags and the reset come from far away. Each is taken from the copy
+of its net, among the root and the nets that buffers and inverters drive from
+it, that lies nearest the gate and keeps at least 50 ps of setup slack, through
+a new buffer or inverter beside that copy's driver, so the long wire loads
+neither the copy nor its paths. A first trial that read the entry flags
+straight from their flip-flops lost up to 116 ps on the pre-add paths.
+
+The new cells go on filler sites beside the gates that they drive or read, no
 existing cell moves, the clock tree is not changed, and only the nets whose
 pins change are routed again. The script is ``flow/eco1.tcl``, and
-``make eco1`` runs it on the routed release database.
+``make eco1`` runs it on a copy of the routed release results.

@@ -283,12 +283,53 @@ neither scan shift nor a netlist is simulated. Icarus 13 cannot parse
 ``atan(i)[0]`` in ``rtl/cpr_cordic.sv``, so the check compiles a copy of the
 RTL that spells it ``1'(atan(i))``.
 
-On the frozen RTL all twelve runs pass, in 88 s and 98 s in two runs with
-two jobs. Each of the seven recipes ``tests/cases/gating_bad_*.patch`` ends in
-``GATING FAIL`` under ``make check-gating-bad`` (594 s). Four of them are the
-known survivors at ``rtl/cpr_runsum.sv:64`` and ``:68`` and
-``rtl/cpr_dl_ram.sv:35`` and ``:40``, the first of the delay-line faults
-applied to all four macros.
+The check judges two designs. The frozen RTL is judged by the release rule,
+and a copy with ``eco/eco1.patch`` applied is judged by the rule of ECO eco1
+(the specification's Power section and the ECO's own document), chosen by
+``--design frozen`` or ``--design eco1``. Neither design passes the other's
+rule. Under the eco1 rule the causal fold and stage gates may open only one
+and ``s`` edges after a running-sum load with ``A`` set, and the pair and
+product gates of the odd taps only when the bank's next value can differ from
+the value that it holds, or in reset. A gate that stays closed where a load
+would change its bank is a missed load, and a held value that is unknown
+where the rule needs it ends the run in ``GATING ERROR``.
+
+Both designs pass all twelve runs (about 70 s each with four jobs). Each of
+the twelve recipes ``tests/cases/gating_bad_*.patch`` is applied on top of the
+eco1 patch and ends in ``GATING FAIL`` under ``make check-gating-bad``. Four of
+them are the known survivors at ``rtl/cpr_runsum.sv:64`` and ``:68`` and
+``rtl/cpr_dl_ram.sv:35`` and ``:40``. Five cover eco1: the fold gate on
+``in_changed`` alone (12 of 12 runs fail), the first stage flag without ``A``
+(12 of 12), the pair enable without its entry flags (3 of 12), and the pair
+and product enables without their held-value terms (1 and 2 of 12, in the
+``irregular`` and ``numeric`` runs). The last two show that only transitions
+between loads reach the held-value terms. No case runs ``WINDOW`` 1 at partial
+load, so the fold recipe is caught on the few loads with ``A`` clear that each
+case has, such as a drain to idle or a restart.
+
+ECO eco1 and the mutants
+------------------------
+
+``signoff run signoff/cpr_eco1.toml --only mutants`` on the eco1 RTL passed
+both bars and left four survivors. Two are the known ones
+(``cpr_dl_ram.sv:35`` and an adder bit of ``u_cordic_smooth``). Two are in
+the new held-value terms and have no test, because the testbench is locked
+for the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - what would catch it
+   * - ``cpr_wiener.sv:186``, tap 3
+     - ``|tap_product_q`` stuck at 0 in ``product_held``
+     - a product bank whose ``q`` half alone is non-zero when its pair
+       clears, for example a valid block with ``I`` = 0 between full and
+       partial load
+   * - ``cpr_wiener.sv:185``, tap 9
+     - ``|pair_i`` inverted in ``pair_held``
+     - a pair of tap 9 with ``I`` non-zero and ``Q`` zero that must clear
 
 Project checks
 ==============

@@ -79,20 +79,39 @@ proc eco_gate {master name inputs {near {}}} {
     return $output
 }
 
-# AND of many nets, five inputs a gate at most
+# nets split by location into groups of five at most
+# Each cut halves the set along its wider side, so that a gate reads flip-flops that lie together.
+proc eco_groups {nets} {
+    if {[llength $nets] <= 5} {
+        return [list $nets]
+    }
+    set points {}
+    foreach net $nets {
+        lappend points [list $net {*}[eco_centre [list $net]]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set index 2
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+        set index 1
+    }
+    set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+    set groups [expr {([llength $nets] + 4) / 5}]
+    set first [expr {min([llength $nets] - 1, 5 * (($groups + 1) / 2))}]
+    return [concat [eco_groups [lrange $sorted 0 [expr {$first - 1}]]] [eco_groups [lrange $sorted $first end]]]
+}
+
+# AND of many nets
 proc eco_and_tree {nets name} {
     set level 0
     while {[llength $nets] > 1} {
-        set groups [expr {([llength $nets] + 4) / 5}]
-        set size [expr {([llength $nets] + $groups - 1) / $groups}]
         set outputs {}
-        for {set index 0} {$index < [llength $nets]} {incr index $size} {
-            set group [lrange $nets $index [expr {$index + $size - 1}]]
-            set master [dict get {2 AND2x2 3 AND3x1 4 AND4x1 5 AND5x1} [llength $group]]_ASAP7_75t_R
+        foreach group [eco_groups $nets] {
             if {[llength $group] == 1} {
                 lappend outputs [lindex $group 0]
                 continue
             }
+            set master [dict get {2 AND2x2 3 AND3x1 4 AND4x1 5 AND5x1} [llength $group]]_ASAP7_75t_R
             lappend outputs [eco_gate $master ${name}_${level}_[llength $outputs] $group]
         }
         set nets $outputs
@@ -101,32 +120,48 @@ proc eco_and_tree {nets name} {
     return [lindex $nets 0]
 }
 
-proc eco_pin_location {iterm} {
-    set box [$iterm getBBox]
-    return [list [$box xMin] [$box yMin]]
-}
-
-# the copy of a net, through buffers, whose driver is nearest a point
-proc eco_nearest_copy {root location} {
+# a copy of a net for a distant reader
+# The copies are the root and the nets that buffers and inverters drive from it. The nearest copy with some slack to spare is taken, and a new buffer or inverter beside its driver gives the wanted polarity, so that the long wire loads neither the copy nor its timing paths.
+proc eco_copy {root flip location name} {
     lassign $location x y
-    set best {}
-    set queue [list $root]
+    set candidates {}
+    set queue [list [list $root 0]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net polarity
         set queue [lrange $queue 1 end]
-        set box [[$net getFirstOutput] getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
-        }
+        set driver [$net getFirstOutput]
+        set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+        set box [$driver getBBox]
+        lappend candidates [list $net $polarity $slack [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
         foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            if {[$iterm isOutputSignal] || [string match eco1_* [[$iterm getInst] getName]]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend queue [list [[[$iterm getInst] findITerm Y] getNet] $polarity]
+            } elseif {[string match INV* $master]} {
+                lappend queue [list [[[$iterm getInst] findITerm Y] getNet] [expr {!$polarity}]]
             }
         }
     }
-    lappend ::touched [lindex $best 1]
-    return [lindex $best 1]
+    set quiet [lsort -real -index 3 [lmap candidate $candidates {
+        if {[lindex $candidate 2] < $::eco_quiet_slack} continue
+        set candidate
+    }]]
+    if {![llength $quiet]} {
+        set quiet [lsort -real -decreasing -index 2 $candidates]
+    }
+    lassign [lindex $quiet 0] net polarity slack
+    utl::info FLW 963 "$name taps [$net getName] ([format %.1f $slack] ps of slack)"
+    set master [expr {$polarity == $flip ? "BUFx2_ASAP7_75t_R" : "INVx1_ASAP7_75t_R"}]
+    return [eco_gate $master $name [list $net] [eco_centre [list $net]]]
+}
+
+# slack that a tapped net must keep, in ps
+set eco_quiet_slack 50
+
+proc eco_pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xMin] [$box yMin]]
 }
 
 set touched {}
@@ -201,13 +236,15 @@ foreach k {1 3 5 7 9} {
     set pair_zero [eco_and_tree $pair_nets eco1_tap${k}_pair_zero]
     set product_zero [eco_and_tree $product_nets eco1_tap${k}_product_zero]
 
-    set newer_n [eco_pin_net [eco_inst "u_history/hist_valid\\\[[expr {10 - $k}]\\\]\$_SDFF_PP0_"] QN]
-    set older_n [eco_pin_net [eco_inst "u_history/hist_valid\\\[[expr {10 + $k}]\\\]\$_SDFF_PP0_"] QN]
-
     set pair_gate [[eco_inst "$tap.u_cg_pair/u_icg"] findITerm ENA]
+    set newer [[[eco_inst "u_history/hist_valid\\\[[expr {10 - $k}]\\\]\$_SDFF_PP0_"] findITerm QN] getNet]
+    set older [[[eco_inst "u_history/hist_valid\\\[[expr {10 + $k}]\\\]\$_SDFF_PP0_"] findITerm QN] getNet]
+    set newer_n [eco_copy $newer 0 [eco_pin_location $pair_gate] eco1_tap${k}_newer_valid_n]
+    set older_n [eco_copy $older 0 [eco_pin_location $pair_gate] eco1_tap${k}_older_valid_n]
+
     set centre_valid [eco_pin_net [$pair_gate getInst] ENA]
     set pair_needed [eco_gate NAND3x1_ASAP7_75t_R eco1_tap${k}_pair_needed [list $newer_n $older_n $pair_zero] [eco_pin_location $pair_gate]]
-    set reset [eco_nearest_copy [$block findNet rst] [eco_pin_location $pair_gate]]
+    set reset [eco_copy [$block findNet rst] 0 [eco_pin_location $pair_gate] eco1_tap${k}_pair_reset]
     set pair_enable [eco_gate AO21x1_ASAP7_75t_R eco1_tap${k}_pair_enable [list $centre_valid $pair_needed $reset] [eco_pin_location $pair_gate]]
     $pair_gate disconnect
     $pair_gate connect $pair_enable
@@ -215,7 +252,7 @@ foreach k {1 3 5 7 9} {
     set product_gate [[eco_inst "$tap.u_cg_product/u_icg"] findITerm ENA]
     set product_valid [eco_pin_net [$product_gate getInst] ENA]
     set product_needed [eco_gate NAND2x1_ASAP7_75t_R eco1_tap${k}_product_needed [list $pair_zero $product_zero] [eco_pin_location $product_gate]]
-    set reset [eco_nearest_copy [$block findNet rst] [eco_pin_location $product_gate]]
+    set reset [eco_copy [$block findNet rst] 0 [eco_pin_location $product_gate] eco1_tap${k}_product_reset]
     set product_enable [eco_gate AO21x1_ASAP7_75t_R eco1_tap${k}_product_enable [list $product_valid $product_needed $reset] [eco_pin_location $product_gate]]
     $product_gate disconnect
     $product_gate connect $product_enable
@@ -320,3 +357,14 @@ utl::info FLW 969 "[expr {[llength [$block getInsts]] - $cell_count}] cells more
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 utl::info FLW 968 "eco1 written to $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# timing on the extracted wires
+# The extractor rewrites the wires of many nets into its own order, so the database is written before it.
+set parasitics $::env(OBJECTS_DIR)/6_eco1.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $parasitics
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $parasitics
+}
+utl::info FLW 962 "eco1 extracted: hold WNS [eco_worst_slack fast min] ps at fast, setup WNS [eco_worst_slack slow max] ps at slow"

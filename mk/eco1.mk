@@ -34,11 +34,11 @@ ORFS_ECO1 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_HOME) FLOW_VARIANT=eco1 \
 	NUM_CORES=$(FLOW_CORES) "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
-.PHONY: eco1-rtl eco1-synth eco1
+.PHONY: eco1-rtl eco1-synth eco1 views-eco1 views-eco1-built
 
 eco1-rtl: $(ECO1_STAMP_rtl)
 eco1-synth: $(ECO1_STAMP_synth)
-eco1: $(ECO1_STAMP_layout)
+eco1: $(ECO1_STAMP_layout) $(ECO1_STAMP_synth)
 
 # patched RTL and the design file that names it
 $(ECO1_STAMP_rtl):
@@ -77,3 +77,10 @@ $(ECO1_STAMP_layout): | $(ECO1_AFTER)
 	$(ORFS_ECO1) do-6_final.sdc do-6_report do-gds
 	@echo "eco1 $$(( $$(date +%s) - $$(cat $(ECO1_STAMPS)/layout.start) )) s" >> $(ECO1_WORK)/stage_times.txt
 	@touch $@
+
+# views of the ECO database, built as the release's are
+views-eco1-built: eco1
+	$(MAKE) --no-print-directory views-built VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_OUT=build/eco1/views
+
+views-eco1: eco1
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_OUT=build/eco1/views VIEWS_COMMITTED=views/eco1

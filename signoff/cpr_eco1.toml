@@ -17,8 +17,6 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "ECO1_FILLER_*"]
-reason = "fillers are removed only where the ECO's gates take their sites, and new ones fill what is left of those sites"
 
 # hand-off views of the ECO database
 [[rebuilt]]
