@@ -31,12 +31,15 @@ check-scan-bad:
 	$(call expect_fail,scripts/scan_shift.sh --odb $(CHECK_ODB) --case $$case --out $(CHECK_WORK)/bad/scan,$(wildcard tests/cases/scan_*.tcl),SCAN)
 
 # standard-cell power at idle and partial load against full load
-CHECK_JOBS ?= 4
+# Partial load is judged at every WINDOW from 1 to 16 and in the testbench's
+# partial run, twenty loads in all. Each job simulates one load and then reads
+# its power in at most 1.5 GB, so ten jobs take the loads in two rounds.
+CHECK_JOBS ?= 10
 CHECK_POWER = python3 scripts/power_ratio.py --odb $(CHECK_ODB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --jobs $(CHECK_JOBS)
+CHECK_POWER_OUT ?= $(CHECK_WORK)/power
 
-# WINDOW 1 is the worst partial load of the ranking (check-power-rank).
 check-power:
-	$(CHECK_POWER) --window 1 --out $(CHECK_WORK)/power
+	$(CHECK_POWER) --out $(CHECK_POWER_OUT)
 
 check-power-bad:
 	$(call expect_fail,$(CHECK_POWER) --case $$case --out $(CHECK_WORK)/bad/power,$(wildcard tests/cases/power_*.tcl),POWER)

@@ -7,6 +7,7 @@ import io
 import json
 import os
 import re
+import resource
 import shutil
 import subprocess
 import sys
@@ -87,11 +88,11 @@ def rtl_window(bench, test, name, log, cwd=ROOT):
     return values[f"{name}_start_ns"], values[f"{name}_end_ns"]
 
 
-def commits(case):
+def commits(case, root=ROOT):
     found = []
     beats = []
     window = 16
-    for index, line in enumerate((ROOT / f"tests/cases/{case}.ring.hex").read_text().split()):
+    for index, line in enumerate((root / f"tests/cases/{case}.ring.hex").read_text().split()):
         word = int(line, 16)
         if not word >> 22 & 1:
             break
@@ -208,7 +209,7 @@ def measure(name, test, window, paths, cwd=ROOT):
         power[length] = power_of(out / f"power_{index}.rpt")
     for path in traces:
         path.unlink()
-    split = read_split(out / "split.txt", power[lengths[-1]])
+    split = read_split(out / "cells.tsv", power[lengths[-1]])
     return {"power": power, "window": window, "seconds": (simulated, time.time() - start - simulated), "split": split}
 
 
@@ -243,24 +244,32 @@ GROUPS = (("tree_above", "clock tree above the gates"), ("gates", "clock gates")
           ("combinational", "combinational logic"), ("physical", "taps and fill"), ("leakage", "leakage, every cell"))
 
 
-def print_split(results, labels, out):
-    names = list(labels)
-    heads = [labels[name].replace("partial load, ", "").replace(" (own case)", "") for name in names]
-    lines = [f"standard-cell power of the judged window in mW, corner TT",
-             f"{'group':30}" + "".join(f"{head:>22}" for head in heads)]
+def split_lines(results, loads, names):
+    heads = [loads[name]["head"] for name in names]
+    lines = [f"{'group':30}" + "".join(f"{head:>10}" for head in heads)]
     for group, label in GROUPS:
-        lines.append(f"{label:30}" + "".join(f"{1000 * results[name]['split']['group'][group]:22.3f}" for name in names))
-    lines.append(f"{'standard cells':30}" + "".join(f"{1000 * sum(results[name]['split']['group'].values()):22.3f}"
+        lines.append(f"{label:30}" + "".join(f"{1000 * results[name]['split']['group'][group]:10.3f}" for name in names))
+    lines.append(f"{'standard cells':30}" + "".join(f"{1000 * sum(results[name]['split']['group'].values()):10.3f}"
                                                      for name in names))
-    lines.append(f"{'macros (not in the ratios)':30}" + "".join(f"{1000 * results[name]['split']['macro']:22.3f}"
+    lines.append(f"{'macros (not in the ratios)':30}" + "".join(f"{1000 * results[name]['split']['macro']:10.3f}"
                                                                for name in names))
     lines.append("")
-    lines.append(f"{'unit':30}" + "".join(f"{head:>22}" for head in heads))
-    full = results[names[0]]["split"]["unit"]
-    for unit in sorted(full, key=lambda unit: -full[unit]):
-        lines.append(f"{unit:30}" + "".join(f"{1000 * results[name]['split']['unit'][unit]:22.3f}" for name in names))
-    print("\n".join(lines))
-    (out / "split.txt").write_text("\n".join(lines) + "\n")
+    lines.append(f"{'unit':30}" + "".join(f"{head:>10}" for head in heads))
+    full = results["full"]["split"]["unit"]
+    units = set().union(*(results[name]["split"]["unit"] for name in names))
+    for unit in sorted(units, key=lambda unit: (-full[unit], unit)):
+        lines.append(f"{unit:30}" + "".join(f"{1000 * results[name]['split']['unit'][unit]:10.3f}" for name in names))
+    return lines
+
+
+# one file beside each load's reports, and all loads side by side
+def write_splits(results, loads, out):
+    for name, load in loads.items():
+        start, end = results[name]["window"]
+        title = f"{load['label']}, standard-cell power in mW at TT, traced {start:.1f} to {end:.1f} ns"
+        (out / name / "split.txt").write_text("\n".join([title, *split_lines(results, loads, [name])]) + "\n")
+    title = "standard-cell power of each judged window in mW at TT"
+    (out / "split.txt").write_text("\n".join([title, *split_lines(results, loads, list(loads))]) + "\n")
 
 
 # registers of each always_ff block, keyed by the clock that loads them
@@ -413,8 +422,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--cuts", default=",".join(str(cut) for cut in CUTS),
                         help="window lengths in cycles, the last is judged")
-    parser.add_argument("--window", type=int, nargs="*", default=[],
-                        help="also measure and judge partial load at these WINDOW values")
+    parser.add_argument("--window", type=int, nargs="+", default=list(range(1, 17)),
+                        help="WINDOW values measured and judged at partial load on own cases, 1 to 16 unless given")
     parser.add_argument("--rank", action="store_true",
                         help="rank WINDOW 1 to 16 at partial load by RTL toggles, no netlist")
     args = parser.parse_args()
@@ -425,7 +434,8 @@ def main():
         if not re.fullmatch(r"\d+(,\d+)*", args.cuts):
             raise CheckError(f"--cuts {args.cuts} is not a list of cycle counts")
         cuts = sorted(int(cut) for cut in args.cuts.split(","))
-        for value in args.window:
+        values = sorted(set(args.window))
+        for value in values:
             if not 1 <= value <= 16:
                 raise CheckError(f"WINDOW {value} is outside 1 to 16")
         tools = ("verilator",) if args.rank else ("openroad", "iverilog", "vvp", "verilator")
@@ -458,12 +468,20 @@ def main():
         windows = {test: rtl_window(bench, test, name, out / f"rtl_{test}.log")
                    for test, name in (("workload", "full_load"), ("partial", "partial_load"), ("idle", "idle"))}
         (odd, odd_value), (even, even_value) = split_partial(windows["partial"])
-        extra = {}
-        for value in args.window:
+
+        # own partial-load case for each WINDOW
+        # Every case has the same seed and traffic, so the WINDOW values
+        # differ only in the value committed ahead of the traffic.
+        own = {}
+        for value in values:
             root = out / f"window_{value:02d}"
             window_case(root, value)
             start, end = rtl_window(bench, "partial", "partial_load", root / "rtl_partial.log", root)
-            extra[value] = (root, (start + SETTLE_CYCLES * CLK_NS, end))
+            committed = commits("partial", root)
+            before = [window for moment, window in committed if moment <= start]
+            if not before or min(max(before[-1], 1), 16) != value or any(start < moment < end for moment, _ in committed):
+                raise CheckError(f"the case in {root} does not hold WINDOW {value} through its window")
+            own[value] = (root, (start + SETTLE_CYCLES * CLK_NS, end))
 
         # netlist, with the case applied to the database
         env = dict(os.environ, CHECK_STEP="netlist", CHECK_ODB=str(odb), CHECK_OUT=str(out), CHECK_CASE=case)
@@ -485,55 +503,102 @@ def main():
         if code != 0:
             raise CheckError(f"the netlist bench did not build, see {out / 'sim_build.log'}")
 
-        # one run for each window, longest first
+        # loads in the order of the tables
+        loads = {"full": {"label": "full load (workload)", "head": "full", "test": "workload",
+                          "window": windows["workload"], "cwd": ROOT, "limit": None},
+                 "idle": {"label": "idle", "head": "idle", "test": "idle",
+                          "window": windows["idle"], "cwd": ROOT, "limit": IDLE_LIMIT}}
+        for value, (root, window) in own.items():
+            loads[f"partial_{value:02d}"] = {"label": f"partial load, WINDOW {value}", "head": f"W{value}",
+                                             "test": "partial", "window": window, "cwd": root, "limit": PARTIAL_LIMIT}
+        loads["partial"] = {"label": f"testbench partial run, WINDOW {even_value}", "head": f"bench W{even_value}",
+                            "test": "partial", "window": even, "cwd": ROOT, "limit": PARTIAL_LIMIT}
+        loads["partial_odd"] = {"label": f"testbench partial run, WINDOW {odd_value}", "head": f"bench W{odd_value}",
+                                "test": "partial", "window": odd, "cwd": ROOT, "limit": PARTIAL_LIMIT}
+        for load in loads.values():
+            start, end = load["window"]
+            load["traced"] = (start, min(end, start + cuts[-1] * CLK_NS))
+
+        # one netlist run and one power session for each load, longest first
+        # A load that fails cancels the ones not yet started, and every load
+        # must come back with its figures before anything is judged.
+        order = ["full", "partial", *(f"partial_{value:02d}" for value in own), "partial_odd", "idle"]
         paths = {"out": out, "sim": out / "sim.vvp", "odb": odb, "spef": spef, "cuts": cuts}
-        plan = [("full", "workload", windows["workload"], ROOT), ("partial", "partial", even, ROOT),
-                ("partial_odd", "partial", odd, ROOT), ("idle", "idle", windows["idle"], ROOT)]
-        plan += [(f"partial_{value:02d}", "partial", window, root) for value, (root, window) in extra.items()]
-        bench_windows = {name: window for name, _, window, _ in plan}
-        plan = [(name, test, (start, min(end, start + cuts[-1] * CLK_NS)), cwd)
-                for name, test, (start, end), cwd in plan]
+        results = {}
+        failures = []
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = {name: pool.submit(measure, name, test, window, paths, cwd)
-                       for name, test, window, cwd in plan}
-            results = {name: future.result() for name, future in futures.items()}
+            futures = {pool.submit(measure, name, loads[name]["test"], loads[name]["traced"], paths,
+                                   loads[name]["cwd"]): name for name in order}
+            for future in concurrent.futures.as_completed(futures):
+                if future.cancelled():
+                    continue
+                try:
+                    results[futures[future]] = future.result()
+                except Exception as error:
+                    failures.append(f"{loads[futures[future]]['label']}: {error}")
+                    for other in futures:
+                        other.cancel()
+        if failures:
+            raise CheckError("; ".join(failures))
+        missing = [loads[name]["label"] for name in loads if name not in results]
+        if missing:
+            raise CheckError(f"no figures for {', '.join(missing)}")
+        write_splits(results, loads, out)
     except CheckError as error:
         verdict("ERROR", str(error))
 
     full = results["full"]["power"]
     if min(full.values()) <= 0:
         verdict("ERROR", "full-load power is not positive")
-    labels = {"full": "full load (workload)", "partial": f"partial load, WINDOW {even_value}",
-              "partial_odd": f"partial load, WINDOW {odd_value}", "idle": "idle"}
-    labels.update({f"partial_{value:02d}": f"partial load, WINDOW {value} (own case)" for value in extra})
+    for name, load in loads.items():
+        if min(results[name]["power"].values()) <= 0:
+            verdict("ERROR", f"the power of {load['label']} is not positive")
     print(f"parasitics: {'extracted, ' + args.spef if spef else 'estimated from placement'}; "
           f"corner TT, 0.7 V, 25 C; clocks propagated")
     print(f"{'window':34} {'bench ns':>17} {'traced ns':>17} {'cycles':>6} {'std-cell mW':>12} {'of full':>8} "
           f"{'sim s':>6} {'sta s':>6}")
-    ratios = {}
-    for name in labels:
+    for name, load in loads.items():
         result = results[name]
         for length, power in result["power"].items():
             # a window shorter than a cut is compared with the longest full-load cut
             reference = full.get(length, full[max(full)])
-            ratios[name] = power / reference
-            print(f"{labels[name]:34} {bench_windows[name][0]:8.1f} {bench_windows[name][1]:8.1f} "
+            print(f"{load['label']:34} {load['window'][0]:8.1f} {load['window'][1]:8.1f} "
                   f"{result['window'][0]:8.1f} {result['window'][0] + length * CLK_NS:8.1f} {length:6d} "
-                  f"{1000 * power:12.3f} {100 * ratios[name]:7.1f}% "
+                  f"{1000 * power:12.3f} {100 * power / reference:7.1f}% "
                   f"{result['seconds'][0]:6.0f} {result['seconds'][1]:6.0f}")
+        load["cycles"] = max(result["power"])
+        load["power"] = result["power"][load["cycles"]]
+        load["share"] = load["power"] / full.get(load["cycles"], full[max(full)])
 
-    print_split(results, labels, out)
+    # judged figures of every load
+    lines = [f"{'load':34} {'traced ns':>17} {'cycles':>6} {'std-cell mW':>12} {'of full':>8} {'limit':>6}  result"]
+    for name, load in loads.items():
+        start = results[name]["window"][0]
+        limit = f"{100 * load['limit']:5.0f}%" if load["limit"] else ""
+        result = "" if load["limit"] is None else "over" if load["share"] > load["limit"] else "met"
+        lines.append(f"{load['label']:34} {start:8.1f} {start + load['cycles'] * CLK_NS:8.1f} {load['cycles']:6d} "
+                     f"{1000 * load['power']:12.3f} {100 * load['share']:7.2f}% {limit:>6}  {result}".rstrip())
+    parasitics = f"extracted ({args.spef})" if spef else "estimated from placement"
+    summary = [f"standard-cell power of {args.odb}{' with ' + args.case if case else ''}, TT, 0.7 V, 25 C, "
+               f"parasitics {parasitics}, clocks propagated", *lines]
+    (out / "summary.txt").write_text("\n".join(summary) + "\n")
+    print("\n".join(lines))
+    print(f"splits by group and unit: {out / 'split.txt'} and split.txt in each load's folder")
+    print(f"largest tool process: {resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 2 ** 20:.2f} GB")
 
-    # Partial load is judged at its worst WINDOW among those measured.
-    idle = ratios["idle"]
-    worst = max((name for name in labels if name.startswith("partial")), key=lambda name: ratios[name])
-    partial = ratios[worst]
-    word = "PASS" if idle <= IDLE_LIMIT and partial <= PARTIAL_LIMIT else "FAIL"
-    reported = ", ".join(f"{labels[name].replace('partial load, ', '')} {100 * ratios[name]:.1f}%"
-                         for name in labels if name.startswith("partial"))
-    verdict(word, f"idle {100 * idle:.1f}% of full load (at most {100 * IDLE_LIMIT:.0f}%), partial "
-                  f"{100 * partial:.1f}% at {labels[worst].replace('partial load, ', '')} "
-                  f"(at most {100 * PARTIAL_LIMIT:.0f}%), measured {reported}, "
+    idle = loads["idle"]["share"]
+    sweep = {value: loads[f"partial_{value:02d}"]["share"] for value in own}
+    over = [str(value) for value, share in sweep.items() if share > PARTIAL_LIMIT]
+    over += [f"{value} in the testbench run" for name, value in (("partial", even_value), ("partial_odd", odd_value))
+             if loads[name]["share"] > PARTIAL_LIMIT]
+    span = "WINDOW 1 to 16" if list(own) == list(range(1, 17)) else "WINDOW " + ", ".join(str(value) for value in own)
+    word = "PASS" if idle <= IDLE_LIMIT and not over else "FAIL"
+    verdict(word, f"full load {1000 * loads['full']['power']:.3f} mW, idle {100 * idle:.2f}% "
+                  f"(at most {100 * IDLE_LIMIT:.0f}%), partial {100 * min(sweep.values()):.2f}% to "
+                  f"{100 * max(sweep.values()):.2f}% at {span}, {100 * loads['partial']['share']:.2f}% and "
+                  f"{100 * loads['partial_odd']['share']:.2f}% in the testbench run at WINDOW {even_value} and "
+                  f"{odd_value} (at most {100 * PARTIAL_LIMIT:.0f}%, "
+                  f"{'over at WINDOW ' + ', '.join(over) if over else 'none over'}), "
                   f"{'extracted' if spef else 'estimated'} parasitics, {time.time() - began:.0f} s")
 
 

@@ -138,7 +138,7 @@ proc cpr_driven_unit {inst depth} {
 }
 
 set scene [sta::cmd_scene]
-set split [open $::env(CHECK_OUT)/split.txt w]
+set split [open $::env(CHECK_OUT)/cells.tsv w]
 foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
