@@ -12,6 +12,7 @@ include mk/eco.mk
 include mk/eco1.mk
 include mk/views.mk
 include mk/gating.mk
+include mk/formal.mk
 
 # reference model and generated cases
 model-test:
@@ -64,12 +65,12 @@ ECO1_OWN = FLOW_RESULTS=$(ECO1_RESULTS) CHECK_RESULTS=$(ECO1_RESULTS) CHECK_WORK
 	VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_OUT=build/eco1/views VIEWS_COMMITTED=views/eco1
 
 own-checks-eco1: eco1
-	$(MAKE) -k --no-print-directory check-floorplan check-gating; status=$$?; \
+	$(MAKE) -k --no-print-directory check-floorplan check-gating check-eco1-equiv; status=$$?; \
 	$(MAKE) -k --no-print-directory $(ECO1_OWN) reset-xcheck check-clock checks check-views || status=1; \
 	exit $$status
 
 # continuous integration: function, then the flow through global placement
-ci: model-test functional functional-eco1 check-gating place check-floorplan check-floorplan-bad early
+ci: model-test functional functional-eco1 check-gating check-eco1-equiv place check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/signoff build/flow

@@ -90,21 +90,31 @@ valid flags applied to data: a bank loads when its input brings a value or
 when it must clear one that it holds. The centre tap and the even taps are
 not changed, since their entries are valid at both full and partial load.
 
-The outputs are unchanged because each skipped load would have written the
-value that the bank already holds. With both entries invalid the pre-adder
-output is zero, and a pair bank that loads nothing holds zero only when
-``pair_held`` is clear. A product of a zero pair is zero, and a product bank
-that loads nothing holds zero only when ``product_held`` is clear. Every
-register of an odd tap therefore holds the same value as in release 1.0 on
-every edge, and its next-state function is the same.
+Outside reset the outputs are unchanged because each skipped load would
+have written the value that the bank already holds. With both entries invalid
+the pre-adder output is zero, and a pair bank that loads nothing holds zero
+only when ``pair_held`` is clear. A product of a zero pair is zero, and a
+product bank that loads nothing holds zero only when ``product_held`` is
+clear.
 
 The banks have no reset value, but both load in reset. An enable that reads
 its own bank would otherwise stay unknown for good in a four-state simulation
 at partial load, because an odd tap then never has a valid entry. The history
 flags clear on the first reset edge, so the pair loads zero from the second
 and the product from the third, well inside the minimum internal reset of 22
-edges. Release 1.0 reloads both banks before any use, so the extra loads in
-reset change no output.
+edges. After a reset the odd banks therefore differ from release 1.0 until
+the next block with a valid centre entry, which reloads both designs' banks
+before ``F`` reads them, so only the outputs, not the registers, match one to
+one. A reset of a single edge would load the product from the old pair, which
+the minimum reset rules out.
+
+``make check-eco1-equiv`` proves this formally for both changed modules: the
+frozen and the patched module, started in the same state and given the same
+inputs in every cycle with the test enable low, give identical outputs in
+every cycle (k-induction, complete). The datapath that both copies share (the
+weight multipliers and the micro-rotations) is cut in the main proofs and
+proved equal in separate runs. With the test enable free the outputs differ,
+because scan capture exposes the banks that the ECO loads differently.
 
 Layout
 ======
