@@ -373,3 +373,5 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $parasitics
 }
 utl::info FLW 962 "eco1 extracted: hold WNS [eco_worst_slack fast min] ps at fast, setup WNS [eco_worst_slack slow max] ps at slow"
+
+source $::env(CPR_FLOW)/eco1_timing.tcl

@@ -33,3 +33,35 @@ proc eco_leakage_swap {margin} {
     }
     return [expr {[llength $swaps] / 2}]
 }
+
+# LVT and RVT logic on the worst setup paths swapped for its SLVT twin
+# A detailed route that does not repeat can leave the release database a few ps short on one path, and the ECO may not move
+# a cell. Each round swaps every cell on the paths under the margin and times the block again.
+proc eco_speed_swap {margin rounds} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set cells {}
+        foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {$inst eq "NULL"} continue
+                set master [$inst getMaster]
+                if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+                if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem flavour]} continue
+                set twin [[ord::get_db] findMaster ${stem}SL]
+                if {$twin ne "NULL"} {
+                    dict set cells [$inst getName] [list $inst $twin]
+                }
+            }
+        }
+        if {![dict size $cells]} {
+            break
+        }
+        dict for {name swap} $cells {
+            lassign $swap inst twin
+            $inst swapMaster $twin
+            incr swapped
+        }
+    }
+    return $swapped
+}
