@@ -69,8 +69,8 @@ $(FLOW_STAMP_floorplan): | $(FLOW_STAMP_synth)
 	$(ORFS) do-floorplan
 	$(call flow_end,floorplan)
 
-# Global placement runs on one thread. At eight its result changed from run to run on the same input
-# (run r14), and every later stage followed, while one thread gave the same database twice.
+# Global placement runs on one thread. Run r14 found the same placement at one and at eight threads, and
+# the first place where builds part is the detailed route.
 $(FLOW_STAMP_place): | $(FLOW_STAMP_floorplan)
 	$(call flow_begin,place)
 	$(ORFS) NUM_CORES=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -2,84 +2,112 @@
 r14: a rebuild that repeats
 =================================
 
-Runs r11 and r12 built the same committed inputs and routed them
-differently, so the Liberty arcs of ``eq_valid`` and ``eq_frame`` moved by up
-to 3.4 ps and sign-off's ``rebuilt`` check failed. The routes were first seen
-to differ in the global router's guides. This record finds where the two
-builds part and what makes a stage repeat.
+Runs r11 and r12 built the committed inputs and routed them differently, so
+the Liberty arcs of ``eq_valid`` and ``eq_frame`` moved by up to 3.4 ps and
+sign-off's ``rebuilt`` check failed. A third clean build differed again. This
+record finds where builds part and whether a stage repeats.
 
-Where the builds part
-=====================
+Stages run twice from one database
+==================================
 
-Each stage log of the flow ends with the SHA-1 of the database that it wrote.
-The two builds agree up to the I/O placement and part at global placement:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage database
-     - r11 (``/work/main``)
-     - r12 (clean checkout)
-   * - ``1_synth``
-     - ``a0945293``
-     - ``a0945293``
-   * - ``2_4_floorplan_pdn``
-     - ``73fc5844``
-     - ``73fc5844``
-   * - ``3_2_place_iop``
-     - ``73fc5844``
-     - ``73fc5844``
-   * - ``3_3_place_gp``
-     - ``8af44a8c``
-     - ``556ee671``
-   * - ``4_1_cts``
-     - ``85faf63e``
-     - ``f9f95eba``
-   * - ``5_1_grt``
-     - ``3633ced5``
-     - ``b0ec151c``
-
-Each stage was then run again on this machine from one input database of
-r12, in runs side by side, with the flow's settings:
+Each stage was run again on this machine from one input database of r12,
+in runs side by side, with the flow's settings. The stage logs print the
+SHA-1 of each ``.odb`` file, but those bytes differ between runs even where
+the design does not, so every result was compared by the DEF and Verilog that
+OpenROAD writes from it.
 
 .. list-table::
    :header-rows: 1
 
    * - stage, input
      - runs
-     - result
+     - ``.odb`` bytes
+     - DEF
+   * - global placement from ``3_2_place_iop.odb``, 8 threads
+     - two
+     - differ
+     - identical
+   * - global placement from ``3_2_place_iop.odb``, 1 thread
+     - two
+     - identical
+     - identical, and equal to the 8-thread runs and to r11 and r12
+   * - clock tree and its repair from ``3_place.odb``, 8 threads
+     - two
+     - identical
+     - identical
    * - global route from ``4_cts.odb``, 8 threads
      - two as usual, two with address-space randomization off
        (``setarch -R``)
-     - ``route.guide`` identical in all four (870,735 lines), DEF and
-       Verilog of ``5_1_grt.odb`` identical
-   * - global placement from ``3_2_place_iop.odb``, 8 threads
-     - two
-     - two different databases (``8cda3895``, ``c6b27f34``)
-   * - global placement from ``3_2_place_iop.odb``, 1 thread
-     - two
-     - identical databases (``c0489030``)
-   * - clock tree and its repair from ``3_place.odb``, 8 threads
-     - two
-     - identical databases, equal to r12's own (``f9f95eba``)
+     - differ
+     - identical, ``route.guide`` identical in all four (870,735 lines)
 
-The global router repeats exactly, with or without address randomization, so
-its guide order follows its input. The ``.odb`` files of the four global
-routes differ in their bytes but not in their DEF or netlist. Global
-placement at eight threads gives a different result on every run, and the
-difference carries through every later stage. At one thread it repeats.
+Two clean builds
+================
 
-Fix
-===
+Two clean checkouts of commit 91927a8 were built into empty folders (run A
+to GDS, run B to global route). Run A was also compared with r12, whose
+inputs differ from it only in the placement thread count.
 
-The flow runs the three global placement steps on one thread and every other
-stage at eight, as before. Global placement took 356 s and 362 s at one thread
-against 525 s and 527 s at eight in these runs, because the machine was shared;
-alone, r12 took 244 s at eight.
+.. list-table::
+   :header-rows: 1
 
-Not yet shown
-=============
+   * - stage DEF
+     - r11
+     - r12
+     - A
+     - B
+   * - ``3_3_place_gp``
+     - ``4344b336``
+     - ``4344b336``
+     - ``4344b336``
+     - ``4344b336``
+   * - ``3_4_place_resized``
+     - ``abcc53c3``
+     - ``447f147a``
+     - (``.odb`` as B)
+     - (``.odb`` as A)
+   * - ``4_1_cts``
+     - ``8204aba3``
+     - ``d84b3373``
+     - ``d84b3373``
+     - (``.odb`` as A)
+   * - ``5_1_grt``
+     - ``4d14ec89``
+     - ``c209781e``
+     - ``c209781e``
+     - ``c209781e``
+   * - ``5_2_route``
+     - ``616f35ec``
+     - ``89180fd5``
+     - ``bdcaa7f2``
+     - not run
 
-Detailed routing was not run twice from one database, because one run takes
-an hour and 24 GB. Two clean-checkout builds of the fixed flow, compared by
-their DEF and views, are the test of the whole flow.
+Everything up to the global route repeats: r12, A and B agree in every DEF
+and in the guides. Run r11 parts from them at the resize step after global
+placement; it was started from an earlier placement of the same RTL, so its
+inputs were not those of r12. The detailed router then parts: from the same
+``5_1_grt`` database r12 and A begin with 18,420 and 18,605 violations and end
+with different routes. The detailed router is the stage that does not repeat.
+A, routed this way, misses setup by 3.26 ps on one weight multiplier path
+(``u_cfg_xfer/active_weights[73]`` to ``u_wiener/gen_tap[9].tap_product_q[22]``),
+where r12 met it by 2.5 ps.
+
+What changed and what is open
+=============================
+
+The flow runs global placement on one thread (commit 2a043b7). That change
+rested on the ``.odb`` bytes alone and is not needed, since the DEF is the
+same at eight threads. It costs about a minute and is kept, because release
+1.1 was built with it. Only the comment above it in ``mk/flow.mk`` changed
+after run A, so run A's stage stamps were renamed to the new key instead of
+rebuilding stages whose inputs differ in that comment alone.
+
+Detailed routing at eight threads was not made to repeat. A route takes an
+hour and 24 GB, so two could not run side by side, and no second detailed
+route from one database was made in this session. The arcs of ``eq_valid``
+and ``eq_frame`` follow the routes of those inputs' nets to their port
+buffers and on to the input registers, so a flow change that fixes those
+routes (port buffers placed at the pins and their nets routed ahead of the
+rest) is the next step. Until then a clean rebuild is expected to fail
+``rebuilt`` on those two inputs, and to land anywhere within a few ps of
+setup. The committed views come from run A.
