@@ -34,9 +34,20 @@ proc eco_leakage_swap {margin} {
     return [expr {[llength $swaps] / 2}]
 }
 
-# LVT and RVT logic on the worst setup paths swapped for its SLVT twin
+# LVT and RVT cells on the worst setup paths swapped for their SLVT twins
 # A detailed route that does not repeat can leave the release database a few ps short on one path, and the ECO may not move
-# a cell. Each round swaps every cell on the paths under the margin and times the block again.
+# a cell. Each round swaps the data cells and flip-flops on the paths under the margin and times the block again. Cells
+# that drive a clock net and clock gates are left alone, so that the clock tree keeps its cells.
+proc eco_drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc eco_speed_swap {margin rounds} {
     set swapped 0
     for {set round 0} {$round < $rounds} {incr round} {
@@ -46,7 +57,7 @@ proc eco_speed_swap {margin rounds} {
                 set inst [sta::sta_to_db_inst [$pin instance]]
                 if {$inst eq "NULL"} continue
                 set master [$inst getMaster]
-                if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+                if {[string match ICG* [$master getName]] || [eco_drives_clock $inst]} continue
                 if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem flavour]} continue
                 set twin [[ord::get_db] findMaster ${stem}SL]
                 if {$twin ne "NULL"} {
