@@ -268,10 +268,14 @@ macro clock pins hang on the register tree.
 Hand-off views
 ==============
 
-``make views`` builds every view from the final database. The LEF abstract
-and the Liberty models are committed in ``views/``, and sign-off compares them
-with a fresh build. GDS, netlists and SPEF are built by make and not
-committed.
+Release 1.1 hands off the database of ECO eco1, which changes clock-gate
+enables and cell thresholds on the routed release database and leaves pins,
+outline, placement and clock tree as they were. ``make views-eco1`` builds
+every view from it into ``build/eco1/views/`` and commits the LEF abstract and
+the Liberty models in ``views/eco1/``. ``make views`` does the same for the
+release database into ``views/``, which serves only as the start of the ECO.
+Sign-off compares both committed sets with a fresh build. GDS, netlists and
+SPEF are built by make and not committed. The table names the ECO's files.
 
 .. list-table::
    :header-rows: 1
@@ -280,26 +284,26 @@ committed.
      - file
      - notes
    * - layout
-     - ``build/views/cpr.gds``
+     - ``build/eco1/views/cpr.gds``
      - macros empty, see above
    * - abstract
-     - ``views/cpr.lef``
+     - ``views/eco1/cpr.lef``
      - pins on their layers, VDD and VSS on the M9 straps, M1 to M9 blocked
        over the whole outline
    * - timing, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-     - ``views/cpr_ss.lib``, ``views/cpr_ff.lib`` (late),
-       ``views/cpr_ss_min.lib``, ``views/cpr_ff_min.lib`` (min)
+     - ``views/eco1/cpr_ss.lib``, ``views/eco1/cpr_ff.lib`` (late),
+       ``views/eco1/cpr_ss_min.lib``, ``views/eco1/cpr_ff_min.lib`` (min)
      - ``func`` mode, extracted parasitics, one corner a session, written
        from the SDC without a driving cell; leakage at the corner
    * - netlist
-     - ``build/views/cpr.v``, ``build/views/cpr_physical.v``
+     - ``build/eco1/views/cpr.v``, ``build/eco1/views/cpr_physical.v``
      - without and with tap and fill cells
    * - parasitics
-     - ``build/views/cpr_ss.spef``, ``build/views/cpr_ff.spef``
+     - ``build/eco1/views/cpr_ss.spef``, ``build/eco1/views/cpr_ff.spef``
      - ASAP7 has one set of extraction rules, so both are the same
        extraction
    * - constraints
-     - ``build/views/cpr_func.sdc``, ``build/views/cpr_shift.sdc``
+     - ``build/eco1/views/cpr_func.sdc``, ``build/eco1/views/cpr_shift.sdc``
      - as signed off
 
 Liberty models

@@ -166,3 +166,27 @@ latest placed or final database.
      - 0
      - 78,629
      - not read
+   * - r14
+     - 91927a8 (runs A and B)
+     - 2
+     - stages run twice from one database; two clean builds compared up
+       to global route
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 79,188
+     - not read
+   * - r15
+     - 91927a8 (release database), ed3f636 (ECO eco1)
+     - 2
+     - clean-checkout build to GDS (release database) and ECO eco1 on it,
+       sign-off of both
+     - -3.3 (release), +8.4 (eco1)
+     - -3.3 (release), 0 (eco1)
+     - +8.9 (FF, both)
+     - 0
+     - 0
+     - 79,188 and 79,344
+     - 9,815 and 9,831
