@@ -148,6 +148,13 @@ a new buffer or inverter beside that copy's driver, so the long wire loads
 neither the copy nor its paths. A first trial that read the entry flags
 straight from their flip-flops lost up to 116 ps on the pre-add paths.
 
+The new gates draw about 0.05 mW at full load, so before the edits every SLVT
+cell with at least 100 ps of setup slack takes its LVT twin, which has the
+same footprint and pins. After the route and the extraction, the cells of any
+path under 8 ps of setup slack take their SLVT twins, so that a release
+database whose route landed a few ps short still closes. Neither swap touches
+a cell that drives a clock net or a clock gate.
+
 The new cells go on filler sites beside the gates that they drive or read, no
 existing cell moves, the clock tree is not changed, and only the nets whose
 pins change are routed again. The script is ``flow/eco1.tcl``, and

@@ -77,7 +77,7 @@ balanced tree of 16 taps carries the clock gates, each two buffer levels
 above its registers. ``ring_clk`` (250 MHz, asynchronous to ``clk``) enters
 on the north edge and has a tree of its own.
 
-.. list-table:: Clock tree of run r12, release 1.0 (``make check-clock``, extracted parasitics)
+.. list-table:: Clock tree of the ECO database of run r15, release 1.1 (``make check-clock``, extracted parasitics)
    :header-rows: 1
 
    * - corner
@@ -86,18 +86,18 @@ on the north edge and has a tree of its own.
      - ``ring_clk`` insertion
      - ``ring_clk`` skew
    * - SS (0.63 V, 100 C)
-     - 301.8 ps
-     - 51.6 ps
-     - 243.4 ps
-     - 38.2 ps
+     - 302.0 ps
+     - 52.1 ps
+     - 246.2 ps
+     - 38.1 ps
    * - FF (0.77 V, 0 C)
-     - 188.9 ps
-     - 31.7 ps
-     - 139.2 ps
-     - 26.2 ps
+     - 188.8 ps
+     - 32.0 ps
+     - 140.4 ps
+     - 26.1 ps
 
-The mean ``clk`` arrival at the registers is 269.5 ps at SS and 169.7 ps at
-FF.
+The mean ``clk`` arrival at the registers is 269.4 ps at SS and 169.6 ps at
+FF. The ECO leaves the tree as the release database has it.
 
 The port budgets count from the mean clock arrival at the slice's registers,
 so the chip balances its spine to the slice pin with this insertion delay
@@ -206,18 +206,19 @@ one-row case of the sign-off IR model used up to run r07.
      - 2.49%
      - 2.56%
    * - 5 (signed off)
-     - 1.58% (sign-off, run r12)
-     - 1.51% (sign-off, run r12)
+     - 1.57% (sign-off, run r15)
+     - 1.51% (sign-off, run r15)
 
 Power
 =====
 
 The table gives the power of one slice on the testbench's activity at TT
-(0.7 V, 25 C) with extracted parasitics, from ``make check-power`` (run r12).
-Partial load is shown at ``WINDOW`` 16 and at ``WINDOW`` 1, the worst value.
-The macro figures rest on the typical-only view and are estimates. Sign-off
-reads 66.1 mW for the whole full-load window, macros included, and adds
-1.2 mW a macro for the IR analysis.
+(0.7 V, 25 C) with extracted parasitics, from ``make check-power`` on the ECO
+database of release 1.1 (run r15). Partial load is shown at ``WINDOW`` 16
+and at ``WINDOW`` 3, the worst value. The macro figures rest on the
+typical-only view and are estimates. Sign-off reads 65.9 mW for the whole
+full-load window, macros included, and adds 1.2 mW a macro for the IR
+analysis.
 
 .. list-table::
    :header-rows: 1
@@ -228,24 +229,24 @@ reads 66.1 mW for the whole full-load window, macros included, and adds
      - of which leakage
      - macros
    * - full (workload)
-     - 37.2 mW
+     - 37.1 mW
      - 5.8 mW
-     - 0.22 mW
+     - 0.20 mW
      - 23.5 mW
    * - partial, ``WINDOW`` 16
-     - 20.2 mW (54.3%)
-     - 3.5 mW
-     - 0.24 mW
+     - 19.4 mW (52.4%)
+     - 3.2 mW
+     - 0.22 mW
      - 23.6 mW
-   * - partial, ``WINDOW`` 1
-     - 24.2 mW (65.1%)
-     - 3.7 mW
-     - 0.24 mW
+   * - partial, ``WINDOW`` 3
+     - 22.3 mW (60.2%)
+     - 3.5 mW
+     - 0.21 mW
      - 23.6 mW
    * - idle
-     - 1.19 mW (3.2%)
+     - 1.15 mW (3.1%)
      - 0.77 mW
-     - 0.35 mW
+     - 0.31 mW
      - 23.5 mW
 
 The clock network counts the tree above and below the clock gates and the
@@ -409,15 +410,13 @@ models are judged at the 4 fF load of the SDC only.
 Known misses
 ============
 
-- Partial load reads 65.1% of full load at ``WINDOW`` 1 against the 60%
-  target (54.3% at ``WINDOW`` 16, 59.7% at 15). The causes are in the frozen
-  RTL and are named in run r10. By RTL toggles the even values from 4
-  up rank with ``WINDOW`` 16; only 1, 2, 15 and 16 were measured on the
-  netlist.
-- A rebuild need not repeat the release's routes exactly. The global router
-  can write a net's guide segments in another order, and the Liberty arcs of
-  ``eq_valid`` and ``eq_frame`` then move by a few ps (3.4 ps between runs r11
-  and r12), more than sign-off's rebuilt check allows. The committed views
-  are those of the release build.
+- Partial load reads 60.17% of full load at ``WINDOW`` 3 against the 60%
+  target on the ECO database, and at most 59.93% at every other ``WINDOW``
+  (run r15). With an odd window the causal CORDIC runs on every edge.
+- The release database of release 1.1 misses setup by 3.26 ps on one weight
+  multiplier path, because the detailed router does not repeat from one
+  database. The ECO database, which is the hand-off, meets it by 8.4 ps. A
+  later rebuild lands a few ps apart and its Liberty arcs of ``eq_valid`` and
+  ``eq_frame`` differ from the committed views by more than sign-off's
+  rebuilt check allows (runs r14 and r15).
 - The delay-line macros have a typical-only view and no layout in the kit.
-- The Liberty models give one clock-to-output per output, the late one.

@@ -12,73 +12,91 @@ weights, the causal window and the slicer level. The DSP uses 28 slices.
 
 ![final layout](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f3f3358. Its database was rebuilt by `make signoff`
-from a clean checkout of commit 5e14c7b into an empty build folder (run r12);
-commit f3f3358 changes no input of the flow against it, only the committed
-Liberty views (taken from that build), the make rule of the own checks and
-the project's power script.
-`signoff run signoff/cpr.toml --release` on that build gives `SIGNOFF PASS cpr: 30 passed`.
-The project's own checks pass except the power check at `WINDOW` 1, which
-stands in `signoff/pending`, so the block is not signed off as a whole:
-partial load reads 65.1% of full load at `WINDOW` 1 against 60%, for causes
-in the frozen RTL (run r10).
+Release 1.1 hands off the database of ECO eco1 (doc/eco1.rst). The ECO
+changes the clock-gate enables of the causal CORDIC and of the odd smoothing
+taps as a patch on a copy of the frozen RTL (`eco/eco1.patch`), and a script
+on the routed release database (`flow/eco1.tcl`) adds the new gates on filler
+sites, reroutes only the touched nets and swaps cell thresholds in place. No
+cell moves and the clock tree is unchanged. Every output stays bit-exact with
+release 1.0, which the testbench, sign-off's equivalence against the
+resynthesized patched RTL and a formal proof of both changed modules
+(`make check-eco1-equiv`) show.
 
-The rebuild does not repeat the earlier build exactly. The global router wrote
-the guide segments of one net in another order than in run r11, the detailed
-routes differ from there on, and the Liberty arcs of `eq_valid` and
-`eq_frame` moved by up to 3.4 ps. Sign-off's rebuilt check allows 0.5 ps, so
-it failed on the first release run against views committed from run r11, and
-a later rebuild can fail it again.
+The release database was rebuilt from a clean checkout of commit 91927a8 into
+an empty build folder, and the ECO ran on it with the scripts of commit
+ed3f636 (run r15). The later commits change no input of either.
+`signoff run signoff/cpr_eco1.toml` gives `SIGNOFF PASS cpr_eco1: 30 passed`
+on it, and every own check passes on the ECO database except the power check
+at `WINDOW` 3, so the block is not signed off as a whole:
+
+- Partial load reads 60.17% of full load at `WINDOW` 3 against 60%. With an
+  odd window the causal CORDIC runs on every edge, which no enable can stop
+  without changing the output. All other windows are at or under 60%.
+- `signoff run signoff/cpr.toml` on the release database fails setup by
+  3.26 ps on one weight multiplier path (listed in `signoff/pending`). The
+  detailed router does not repeat from one database, so each rebuild of
+  release 1.0 lands a few ps apart (+4.2, +2.5 and -3.3 ps in runs r11, r12
+  and r15). The ECO database closes the path at +8.4 ps.
+- For the same reason a later clean rebuild is expected to fail sign-off's
+  rebuilt check on the Liberty arcs of `eq_valid` and `eq_frame`, as release
+  1.0's did. Global placement, clock tree and global route repeat exactly
+  across two clean checkouts (run r14); the flow change that would make those
+  two inputs' arcs independent of the route is not made.
 
 ## Targets and results
 
-Figures come from the release build (run r12, commit 5e14c7b) unless the row
-says otherwise. Figures whose paths touch the macros rest on the typical-only
-`fakeregfile_32x46` view and are estimates, as are power and IR drop.
+Figures come from the ECO database of run r15 (release database of commit
+91927a8, ECO scripts of commit ed3f636) unless the row says otherwise. Figures
+whose paths touch the macros rest on the typical-only `fakeregfile_32x46`
+view and are estimates, as are power and IR drop.
 
 | target | limit | result | run | commit | status |
 |---|---|---|---|---|---|
-| throughput (bench) | 4 symbols, 1 estimate a cycle | 4.0 and 1.0 | r12 | 5e14c7b | met |
-| bench, 12 runs against the model, RTL and gates | pass | pass | r12 | 5e14c7b | met |
-| mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r12 | 5e14c7b | met |
-| line and branch coverage | 90% | 100%, 99.3% | r12 | 5e14c7b | met |
-| setup at SS, extracted, func / shift | slack 0 or more | +2.5 ps / +6.72 ns | r12 | 5e14c7b | met |
-| hold at SS and FF, both modes | slack 0 or more | +8.2 ps at FF | r12 | 5e14c7b | met |
-| clock insertion, SS / FF | 350 ps | 301.8 / 188.9 ps (`make check-clock`) | r12 | 5e14c7b | met |
-| clock skew, SS / FF | 80 ps | 51.6 / 31.7 ps | r12 | 5e14c7b | met |
-| static IR drop, VDD / VSS, Pad feed | 3% | 1.58% / 1.51% | r12 | 5e14c7b | met |
-| slew, capacitance, port buffers | no violation | none | r12 | 5e14c7b | met |
-| routing, DRC, LVS | clean | clean (DRC on 41 of 204 windows) | r12 | 5e14c7b | met |
-| SLVT share | at most 25% | 22.0% (`make check-share`) | r12 | 5e14c7b | met |
-| flops behind clock gates | at least 90% | 99.5% | r12 | 5e14c7b | met |
-| scan chains | 8 on clk, 1 on ring_clk, under 500 | 8 x 494 and 164, all shift (`make check-scan`) | r12 | 5e14c7b | met |
-| idle power, share of full load | 15% | 3.2% (`make check-power`) | r12 | 5e14c7b | met |
-| partial power, share of full load | 60% | 54.3% at WINDOW 16, 59.7% at 15, 65.1% at 1 | r12 | 5e14c7b | open at WINDOW 1 |
-| hand-off views read back | pass | LEF, Liberty SS and FF, SPEF pass (`make check-views`) | r12 | 5e14c7b | met |
-| committed views equal a fresh build | Liberty within 0.5 ps or 1% | LEF and both Liberty files equal | r12 | f3f3358 | met |
-| die | 19,021 um2 | 168.369 x 112.972 um | r12 | 5e14c7b | met |
-| placed standard cells | about 50,000 (estimate) | 79,188 | r12 | 5e14c7b | see the specification, Size |
+| throughput (bench) | 4 symbols, 1 estimate a cycle | 4.0 and 1.0 | r15 | ed3f636 | met |
+| bench, 12 runs against the model, RTL and gates | pass | pass, eco1 RTL and netlist | r15 | ed3f636 | met |
+| mutants, all / control | 26 of 30, 14 of 20 | pass, 4 survivors (2 in the eco1 terms) | r15 | ed3f636 | met |
+| line and branch coverage | 90% | pass | r15 | ed3f636 | met |
+| equivalence with the patched RTL | proved | pass | r15 | ed3f636 | met |
+| outputs of the changed modules, frozen against eco1 | proved | complete k-induction, test enable low (`make check-eco1-equiv`) | r15 | 2b1bef0 | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged; 156 cells added, 2,405 resized, 903 nets rerouted | r15 | ed3f636 | met |
+| setup at SS, extracted, func / shift | slack 0 or more | +8.4 ps / +6.72 ns (release database -3.3 ps) | r15 | ed3f636 | met on eco1 |
+| hold at SS and FF, both modes | slack 0 or more | +8.9 ps at FF | r15 | ed3f636 | met |
+| clock insertion, SS / FF | 350 ps | 302.0 / 188.8 ps (`make check-clock`) | r15 | ed3f636 | met |
+| clock skew, SS / FF | 80 ps | 52.1 / 32.0 ps | r15 | ed3f636 | met |
+| static IR drop, VDD / VSS, Pad feed | 3% | 1.57% / 1.51% | r15 | ed3f636 | met |
+| slew, capacitance, port buffers | no violation | none | r15 | ed3f636 | met |
+| routing, DRC, LVS | clean | clean (DRC on 41 of 204 windows) | r15 | ed3f636 | met |
+| SLVT share | at most 25% | 19.0% (`make check-share`) | r15 | ed3f636 | met |
+| flops behind clock gates | at least 90% | 99.5% | r15 | ed3f636 | met |
+| scan chains | 8 on clk, 1 on ring_clk, under 500 | 8 x 494 and 164, all shift (`make check-scan`) | r15 | ed3f636 | met |
+| full-load power, not above release 1.0 | 37.2 mW | 37.09 mW (release 1.0: 37.20 mW, r12) | r15 | ed3f636 | met |
+| idle power, share of full load | 15% | 3.09% | r15 | ed3f636 | met |
+| partial power at every WINDOW, share of full load | 60% | 52.36% (16) to 57.75% (1), 59.93% (5), 60.17% (3) | r15 | ed3f636 | open at WINDOW 3 |
+| hand-off views read back | pass | LEF, Liberty SS and FF late and min, SPEF pass (`make check-views`) | r15 | ed3f636 | met |
+| committed views equal a fresh build | Liberty within 0.5 ps or 1% | all equal (views of this build) | r15 | ed3f636 | met on this build |
+| die | 19,021 um2 | 168.369 x 112.972 um | r15 | ed3f636 | met |
+| placed standard cells | about 50,000 (estimate) | 79,344 | r15 | ed3f636 | see the specification, Size |
 
-Standard-cell power at TT with extracted parasitics (`make check-power`,
-run r12): full load 37.2 mW, partial load 20.2 mW at `WINDOW` 16 and
-24.2 mW at `WINDOW` 1, idle 1.19 mW. The split by group and unit is in the
-run record.
+Standard-cell power at TT with extracted parasitics (`make check-power` on the
+ECO database, sixteen windows): full load 37.09 mW, idle 1.15 mW, partial
+load 19.42 mW at `WINDOW` 16 and 22.31 mW at `WINDOW` 3, the worst. Release
+1.0 read 37.20, 1.19, 19.99 and 22.90 mW (run r12), and 24.23 mW at `WINDOW`
+1, now 21.42 mW. The split by group and unit at every window, before and after
+the ECO, is in run r15.
 
 ## What is open
 
-- Partial load at `WINDOW` 1 (65.1%). With an odd window the causal CORDIC
-  loads every cycle, and the odd smoothing taps reload zero on each valid
-  block; both are RTL changes after the freeze. The item stands in
-  `signoff/pending` and in the integration notes.
-- A rebuild need not reproduce the committed Liberty views within sign-off's
-  tolerance (see Release 1.0).
-
-Every other target in the table is closed in the release build without an
-ECO. The ECO stage (`make eco`) passes a database with nothing to fix on
-unchanged, and on the routed database of run r06 it closed the nine missing
-port buffers and the macro hold misses in two rounds (run r13).
+- Partial load at `WINDOW` 3 (60.17%, see Release 1.1). Three attempts were
+  made: the two enable changes of the ECO (60.19% on the r12 database), the
+  same with leakage recovery (60.17%), and the ECO on the new build.
+- Setup of the rebuilt release database (-3.3 ps) and the rebuilt check of a
+  later rebuild, both from the detailed router (runs r14 and r15).
+- Two mutant survivors in the new held-value terms have no test, because the
+  testbench is locked for the ECO (verification plan).
+- `signoff run` lists `lock` as not applicable in a clone without the lock
+  folder beside it; the release runs were made in a checkout that has it.
 
 ## Layout of the repository
 
@@ -91,8 +109,9 @@ port buffers and the macro hold misses in two rounds (run r13).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `mk/` | flow scripts per stage and their make targets |
 | `scripts/` | project checks that sign-off does not cover |
-| `views/` | committed LEF abstract and Liberty models (`make views`) |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `eco/` | RTL patches of ECOs, applied by make to a copy of `rtl/` |
+| `views/` | committed LEF abstract and Liberty models of the release database (`make views`) and, in `views/eco1/`, of the ECO database (`make views-eco1`) |
+| `signoff/` | sign-off configurations (`cpr`, `cpr_eco1`), locked limits and pending items |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -100,7 +119,8 @@ port buffers and the macro hold misses in two rounds (run r13).
 The project needs the machine's tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the
 slang frontend, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
-Only `SIGNOFF PASS` from `signoff run signoff/cpr.toml` is a sign-off.
+Only `SIGNOFF PASS` from `signoff run` of `signoff/cpr.toml` (the release
+database) and `signoff/cpr_eco1.toml` (the ECO database) is a sign-off.
 
 ## Commands
 
@@ -108,24 +128,25 @@ Test command (what CI runs):
 
     make ci
 
-It runs the model's own tests, `signoff run --only lock,design,bench,coverage,mutants`,
-the clock-gate enable check, the flow through placement, the floorplan and
-scan check (and its failures on bad floorplans), and `signoff run --early` on
-the placed database.
+It runs the model's own tests, `signoff run --only lock,design,bench,coverage,mutants`
+on the frozen RTL and on the eco1 RTL, the clock-gate enable check of both,
+the formal check of the ECO's changed modules, the flow through placement,
+the floorplan and scan check (and its failures on bad floorplans), and
+`signoff run --early` on the placed database.
 
-`make signoff` rebuilds the block to GDS and builds the hand-off views, runs
-the whole `signoff run` (which compares the committed views with the fresh
-ones) and then every one of the project's own checks, even after one has
-failed: `check-floorplan`, `check-clock`, `check-scan`, `check-share`,
-`check-power` (which also splits each load's power by group and unit),
-`check-gating`, `check-views`, and a four-state reset simulation of the final
-netlist. `make release` runs `signoff run --release` on the same build.
-`make views` builds the hand-off views and copies the LEF and Liberty into
-`views/`; `make ir-map` draws the static drop of the last sign-off run. Each
-check has a `-bad` target that shows it failing on a bad input. `make eco`
-runs the ECO stage on the routed database (scan-output buffers and hold
-buffers at the macro inputs, in rounds, rerouting only the touched nets); it
-passes a database with nothing to fix on unchanged.
+`make signoff` rebuilds the release database to GDS, runs ECO eco1 on it,
+builds both sets of hand-off views, runs the whole `signoff run` of
+`signoff/cpr.toml` and of `signoff/cpr_eco1.toml` (each compares its committed
+views with the fresh ones) and then every one of the project's own checks on
+the ECO database, even after one has failed: `check-floorplan`, `check-clock`,
+`check-scan`, `check-share`, `check-power` (sixteen windows, split by group
+and unit), `check-gating`, `check-eco1-equiv`, `check-views`, and a
+four-state reset simulation of the final netlist. `make release` runs
+`signoff run --release` of both configurations on the same build. `make eco1`
+runs the ECO alone; `make views` and `make views-eco1` copy the LEF and
+Liberty views into `views/` and `views/eco1/`. Each check has a `-bad` target
+that shows it failing on a bad input. `make eco` is the older repair stage
+(scan-output and hold buffers), which make signoff does not run.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make bench` runs the testbench alone, `make place`, `make cts`, `make route`
