@@ -813,6 +813,17 @@ By unit
      - 0.003 / 0.003
      - 0.003 / 0.003
 
+Release runs
+============
+
+On commit 7ef9b04, in the checkout that holds the lock::
+
+    signoff run signoff/cpr_eco1.toml --release
+    SIGNOFF PASS cpr_eco1: 31 passed; not applicable: antenna, levels, faults
+
+    signoff run signoff/cpr.toml --release
+    SIGNOFF FAIL cpr (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, faults
+
 Not run or not shown
 ====================
 

@@ -24,12 +24,15 @@ release 1.0, which the testbench, sign-off's equivalence against the
 resynthesized patched RTL and a formal proof of both changed modules
 (`make check-eco1-equiv`) show.
 
-The release database was rebuilt from a clean checkout of commit 91927a8 into
-an empty build folder, and the ECO ran on it with the scripts of commit
-ed3f636 (run r15). The later commits change no input of either.
-`signoff run signoff/cpr_eco1.toml` gives `SIGNOFF PASS cpr_eco1: 30 passed`
-on it, and every own check passes on the ECO database except the power check
-at `WINDOW` 3, so the block is not signed off as a whole:
+Release 1.1 is commit 7ef9b04. Its release database was rebuilt from a clean
+checkout of commit 91927a8 into an empty build folder, and the ECO ran on it
+with the scripts of commit ed3f636 (run r15). The commits in between and up
+to 7ef9b04 change no input of either. On commit 7ef9b04,
+`signoff run signoff/cpr_eco1.toml --release` gives
+`SIGNOFF PASS cpr_eco1: 31 passed`, and every own check passes on the ECO
+database except the power check at `WINDOW` 3, so the block is not signed off
+as a whole. `signoff run signoff/cpr.toml --release` on the release database
+gives `SIGNOFF FAIL cpr: 29 passed; failed: slack`, the pending item below.
 
 - Partial load reads 60.17% of full load at `WINDOW` 3 against 60%. With an
   odd window the causal CORDIC runs on every edge, which no enable can stop
