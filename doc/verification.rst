@@ -353,9 +353,14 @@ run and a ``-bad`` target that shows it failing on a kept bad input.
    * - ``check-share``
      - at most 25% SLVT cells and at least 90% of flops behind clock gates
    * - ``check-power``
-     - standard-cell power at idle and partial load against full load, with
-       extracted parasitics at the typical corner and the activity of the
-       ``idle``, ``partial`` and ``workload`` runs on the final netlist
+     - standard-cell power at idle and at partial load for every ``WINDOW``
+       from 1 to 16 against full load, with extracted parasitics at the
+       typical corner and the activity of the ``idle`` and ``workload`` runs
+       and of an own partial-load case for each ``WINDOW`` on the final
+       netlist
+   * - ``check-eco1-equiv``
+     - the frozen and the eco1 ``cpr_cordic`` and ``cpr_wiener`` give the
+       same outputs in every cycle (formal, k-induction, test enable low)
    * - ``check-clock``
      - insertion at most 350 ps and skew at most 80 ps on ``clk``, at the
        slow and fast corners in both modes
