@@ -9,21 +9,11 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-proc eco_worst_slack {corner side} {
-    set worst {}
-    foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
-        if {$worst eq {} || [$end slack] < $worst} {
-            set worst [$end slack]
-        }
-    }
-    return [sta::format_time $worst 2]
-}
-
+source $::env(CPR_FLOW)/eco_leakage.tcl
 utl::info FLW 970 "release database: hold WNS [eco_worst_slack fast min] ps at fast, setup WNS [eco_worst_slack slow max] ps at slow"
 
 # leakage recovery
 # The new gates draw about 0.05 mW at full load, which the recovered SLVT leakage more than pays for.
-source $::env(CPR_FLOW)/eco_leakage.tcl
 utl::info FLW 961 "[eco_leakage_swap 100] SLVT cells with 100 ps of setup slack or more swapped for their LVT twins"
 
 source $::env(CPR_FLOW)/eco_place.tcl

@@ -1,7 +1,7 @@
 # setup repair on the extracted wires
-# The release database is routed anew by each build, and one build left it 3.3 ps short on a weight multiplier path, which
-# no cell move may mend here. Cells on paths under 8 ps are swapped for their SLVT twins, which changes no wire, so the
-# extraction still holds and the database is written again.
+# The release's final stage leaves every path with 8 ps of setup slack, but the ECO's gates, rerouted nets and leakage
+# swaps can take some of it, and no cell may move here. Cells on paths under 8 ps are swapped for their SLVT twins, as in
+# the release's final stage, which changes no wire, so the extraction still holds and the database is written again.
 set swapped [eco_speed_swap 8 3]
 if {$swapped} {
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -76,3 +76,14 @@ proc eco_speed_swap {margin rounds} {
     }
     return $swapped
 }
+
+# worst slack of one corner and side, in ps
+proc eco_worst_slack {corner side} {
+    set worst {}
+    foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        if {$worst eq {} || [$end slack] < $worst} {
+            set worst [$end slack]
+        }
+    }
+    return [sta::format_time $worst 2]
+}

@@ -25,7 +25,7 @@ FLOW_KEY_floorplan := $(call flow_hash,flow/floorplan.tcl flow/macros.tcl flow/p
 FLOW_KEY_place := $(call flow_hash,flow/macro_banks.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/vt_recover.tcl)$(FLOW_KEY_floorplan)
 FLOW_KEY_cts := $(call flow_hash,flow/clock_setup.tcl flow/clock_util.tcl flow/clock_balance.tcl flow/clock.tcl flow/macro_hold.tcl)$(FLOW_KEY_place)
 FLOW_KEY_route := $(FLOW_KEY_cts)
-FLOW_KEY_final := $(call flow_hash,flow/eco.tcl flow/final.tcl)$(FLOW_KEY_route)
+FLOW_KEY_final := $(call flow_hash,flow/eco.tcl flow/final.tcl flow/final_extract.tcl flow/final_timing.tcl flow/eco_leakage.tcl)$(FLOW_KEY_route)
 
 flow_stamp = $(FLOW_STAMPS)/$(1)-$(call flow_hash_short,$(FLOW_KEY_$(1)))
 flow_hash_short = $(firstword $(shell echo $(1) | sha256sum | cut -c1-16))
@@ -69,8 +69,9 @@ $(FLOW_STAMP_floorplan): | $(FLOW_STAMP_synth)
 	$(ORFS) do-floorplan
 	$(call flow_end,floorplan)
 
-# Global placement runs on one thread. Run r14 found the same placement at one and at eight threads, and
-# the first place where builds part is the detailed route.
+# Global placement runs on one thread. At eight threads it places the same, but leaves the database's free
+# lists in another order, so that the buffers of the resize step get other net numbers, and the detailed
+# router, which takes nets in that order, routes differently (run r16).
 $(FLOW_STAMP_place): | $(FLOW_STAMP_floorplan)
 	$(call flow_begin,place)
 	$(ORFS) NUM_CORES=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -87,9 +88,20 @@ $(FLOW_STAMP_route): | $(FLOW_STAMP_cts)
 	$(ORFS) do-route
 	$(call flow_end,route)
 
+# The final stage first swaps the cells of paths under 8 ps of setup slack for SLVT on the extracted wires
+# (flow/final_timing.tcl), then reports, extracts and streams as the stock flow does. The tee of the stock run target
+# hides the tool's exit code, so each run must leave its last message.
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/cpr/base
+
 $(FLOW_STAMP_final): | $(FLOW_STAMP_route)
 	$(call flow_begin,final)
-	$(ORFS) do-finish do-gds
+	rm -f $(FLOW_LOGS)/6_0_extract.log $(FLOW_LOGS)/6_0_timing.log
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
+	grep -q "FLW-0958" $(FLOW_LOGS)/6_0_extract.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_0_timing
+	grep -q "FLW-0959" $(FLOW_LOGS)/6_0_timing.log
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 	$(call flow_end,final)
 
 # floorplan and scan targets on the placed database
