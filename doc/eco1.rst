@@ -151,9 +151,10 @@ straight from their flip-flops lost up to 116 ps on the pre-add paths.
 The new gates draw about 0.05 mW at full load, so before the edits every SLVT
 cell with at least 100 ps of setup slack takes its LVT twin, which has the
 same footprint and pins. After the route and the extraction, the cells of any
-path under 8 ps of setup slack take their SLVT twins, so that a release
-database whose route landed a few ps short still closes. Neither swap touches
-a cell that drives a clock net or a clock gate.
+path under 8 ps of setup slack take their SLVT twins, as the release flow's
+final stage does, so that the ECO's own losses are won back without moving a
+cell (in run r16 it found no such path). Neither swap touches a cell that
+drives a clock net or a clock gate.
 
 The new cells go on filler sites beside the gates that they drive or read, no
 existing cell moves, the clock tree is not changed, and only the nets whose

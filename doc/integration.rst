@@ -77,7 +77,7 @@ balanced tree of 16 taps carries the clock gates, each two buffer levels
 above its registers. ``ring_clk`` (250 MHz, asynchronous to ``clk``) enters
 on the north edge and has a tree of its own.
 
-.. list-table:: Clock tree of the ECO database of run r15, release 1.1 (``make check-clock``, extracted parasitics)
+.. list-table:: Clock tree of the ECO database of run r16, release 1.1 (``make check-clock``, extracted parasitics)
    :header-rows: 1
 
    * - corner
@@ -206,15 +206,15 @@ one-row case of the sign-off IR model used up to run r07.
      - 2.49%
      - 2.56%
    * - 5 (signed off)
-     - 1.57% (sign-off, run r15)
-     - 1.51% (sign-off, run r15)
+     - 1.57% (sign-off, run r16)
+     - 1.51% (sign-off, run r16)
 
 Power
 =====
 
 The table gives the power of one slice on the testbench's activity at TT
 (0.7 V, 25 C) with extracted parasitics, from ``make check-power`` on the ECO
-database of release 1.1 (run r15). Partial load is shown at ``WINDOW`` 16
+database of release 1.1 (run r16; run r15 read the same). Partial load is shown at ``WINDOW`` 16
 and at ``WINDOW`` 3, the worst value. The macro figures rest on the
 typical-only view and are estimates. Sign-off reads 65.9 mW for the whole
 full-load window, macros included, and adds 1.2 mW a macro for the IR
@@ -275,8 +275,10 @@ outline, placement and clock tree as they were. ``make views-eco1`` builds
 every view from it into ``build/eco1/views/`` and commits the LEF abstract and
 the Liberty models in ``views/eco1/``. ``make views`` does the same for the
 release database into ``views/``, which serves only as the start of the ECO.
-Sign-off compares both committed sets with a fresh build. GDS, netlists and
-SPEF are built by make and not committed. The table names the ECO's files.
+Sign-off compares both committed sets with a fresh build. The committed views
+come from a clean-checkout build of commit fe62221, and a second build
+reproduced them byte for byte (run r16). GDS, netlists and SPEF are built by
+make and not committed. The table names the ECO's files.
 
 .. list-table::
    :header-rows: 1
@@ -412,11 +414,6 @@ Known misses
 
 - Partial load reads 60.17% of full load at ``WINDOW`` 3 against the 60%
   target on the ECO database, and at most 59.93% at every other ``WINDOW``
-  (run r15). With an odd window the causal CORDIC runs on every edge.
-- The release database of release 1.1 misses setup by 3.26 ps on one weight
-  multiplier path, because the detailed router does not repeat from one
-  database. The ECO database, which is the hand-off, meets it by 8.4 ps. A
-  later rebuild lands a few ps apart and its Liberty arcs of ``eq_valid`` and
-  ``eq_frame`` differ from the committed views by more than sign-off's
-  rebuilt check allows (runs r14 and r15).
+  (runs r15 and r16). With an odd window the causal CORDIC runs on every
+  edge.
 - The delay-line macros have a typical-only view and no layout in the kit.

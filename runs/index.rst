@@ -190,3 +190,16 @@ latest placed or final database.
      - 0
      - 79,188 and 79,344
      - 9,815 and 9,831
+   * - r16
+     - 91927a8 (A, B), fe62221 (C; B's final stage, ECO and views)
+     - 2
+     - cause of the parted routes found; three clean builds compared stage by
+       stage; final-stage setup swap; ECO eco1 on B and C; sign-off of both
+       and own checks on C
+     - +10.9 (release), +8.4 (eco1)
+     - 0
+     - +8.9 (FF, both)
+     - 0
+     - 0
+     - 79,188 and 79,344
+     - 9,815 and 9,831

@@ -98,7 +98,10 @@ What changed and what is open
 The flow runs global placement on one thread (commit 2a043b7). That change
 rested on the ``.odb`` bytes alone and is not needed, since the DEF is the
 same at eight threads. It costs about a minute and is kept, because release
-1.1 was built with it. Only the comment above it in ``mk/flow.mk`` changed
+1.1 was built with it. (Run r16 corrects this: at eight threads the placement
+is the same but the database's tables are not, the resize step then numbers
+its new nets differently, and the detailed router follows the net order. One
+thread is what makes the route repeat.) Only the comment above it in ``mk/flow.mk`` changed
 after run A, so run A's stage stamps were renamed to the new key instead of
 rebuilding stages whose inputs differ in that comment alone.
 

@@ -13,14 +13,14 @@ cpr,core_area_um2,18393.7
 cpr,die_area_um2,19021
 cpr,excepted_endpoints,1700
 cpr,exceptions,21
-cpr,hold_slack_ns,0.008831
+cpr,hold_slack_ns,0.008905
 cpr,max_delays_ns,14.935
 cpr,period_ns,0.935
 cpr,power_mw,66.0554
-cpr,setup_slack_ns,0.003532
+cpr,setup_slack_ns,0.010853
 cpr,synth_cells,76549
 cpr,timed_endpoints,17229
-cpr,wire_length_um,296824
+cpr,wire_length_um,296874
 cpr_eco1,bench_cycles,12037
 cpr_eco1,bench_estimates_per_cycle,1
 cpr_eco1,bench_full_load_end_ns,11220
@@ -38,7 +38,7 @@ cpr_eco1,exceptions,21
 cpr_eco1,hold_slack_ns,0.008867
 cpr_eco1,max_delays_ns,14.935
 cpr_eco1,period_ns,0.935
-cpr_eco1,power_mw,65.9336
+cpr_eco1,power_mw,65.9333
 cpr_eco1,setup_slack_ns,0.008425
 cpr_eco1,synth_cells,75579
 cpr_eco1,timed_endpoints,17229
