@@ -24,66 +24,71 @@ release 1.0, which the testbench, sign-off's equivalence against the
 resynthesized patched RTL and a formal proof of both changed modules
 (`make check-eco1-equiv`) show.
 
-Release 1.1 is commit 7ef9b04. Its release database was rebuilt from a clean
-checkout of commit 91927a8 into an empty build folder, and the ECO ran on it
-with the scripts of commit ed3f636 (run r15). The commits in between and up
-to 7ef9b04 change no input of either. On commit 7ef9b04,
-`signoff run signoff/cpr_eco1.toml --release` gives
-`SIGNOFF PASS cpr_eco1: 31 passed`, and every own check passes on the ECO
-database except the power check at `WINDOW` 3, so the block is not signed off
-as a whole. `signoff run signoff/cpr.toml --release` on the release database
-gives `SIGNOFF FAIL cpr: 29 passed; failed: slack`, the pending item below.
+Release 1.1 is commit 8d8ad8a. Its release database and ECO database were
+built by make from a clean checkout of commit fe62221 into an empty folder
+(build C of run r16), and a second build (B) reproduced both layouts and
+every committed view. The commits after fe62221 change no input of the flow.
+On build C, in a checkout of commit 8d8ad8a, `signoff run --release` gives
+`SIGNOFF PASS cpr: 30 passed` for `signoff/cpr.toml` and
+`SIGNOFF PASS cpr_eco1: 31 passed` for `signoff/cpr_eco1.toml`, and every
+own check passes on the ECO database except the power check at `WINDOW` 3, so
+the block is not signed off as a whole.
 
 - Partial load reads 60.17% of full load at `WINDOW` 3 against 60%. With an
   odd window the causal CORDIC runs on every edge, which no enable can stop
   without changing the output. All other windows are at or under 60%.
-- `signoff run signoff/cpr.toml` on the release database fails setup by
-  3.26 ps on one weight multiplier path (listed in `signoff/pending`). The
-  detailed router does not repeat from one database, so each rebuild of
-  release 1.0 lands a few ps apart (+4.2, +2.5 and -3.3 ps in runs r11, r12
-  and r15). The ECO database closes the path at +8.4 ps.
-- For the same reason a later clean rebuild is expected to fail sign-off's
-  rebuilt check on the Liberty arcs of `eq_valid` and `eq_frame`, as release
-  1.0's did. Global placement, clock tree and global route repeat exactly
-  across two clean checkouts (run r14); the flow change that would make those
-  two inputs' arcs independent of the route is not made.
+- The rebuild repeats (run r16). Earlier builds parted because global
+  placement at eight threads left the database's tables in another order, so
+  the resize step numbered its new nets differently and the detailed router,
+  which takes nets in that order, routed differently (release 1.0 and its
+  rebuilds). With global placement on one thread, three clean builds (A and B
+  of commit 91927a8, C of fe62221) gave byte-identical databases from
+  synthesis to the clock tree and again after the detailed route; their global
+  route databases differ in bytes only, with the same guides and nets in the
+  same order. B and C gave the same release and ECO layouts and identical
+  views.
+- The final stage now swaps the cells of paths under 8 ps of setup slack for
+  their SLVT twins on the extracted wires (three cells here), which took the
+  release database from -3.26 ps (run r15) to +10.85 ps without moving a cell
+  or a wire.
 
 ## Targets and results
 
-Figures come from the ECO database of run r15 (release database of commit
-91927a8, ECO scripts of commit ed3f636) unless the row says otherwise. Figures
-whose paths touch the macros rest on the typical-only `fakeregfile_32x46`
-view and are estimates, as are power and IR drop.
+Figures come from the ECO database of build C of run r16 (a clean checkout of
+commit fe62221, built by make) unless the row says otherwise. Figures whose
+paths touch the macros rest on the typical-only `fakeregfile_32x46` view and
+are estimates, as are power and IR drop.
 
 | target | limit | result | run | commit | status |
 |---|---|---|---|---|---|
-| throughput (bench) | 4 symbols, 1 estimate a cycle | 4.0 and 1.0 | r15 | ed3f636 | met |
-| bench, 12 runs against the model, RTL and gates | pass | pass, eco1 RTL and netlist | r15 | ed3f636 | met |
-| mutants, all / control | 26 of 30, 14 of 20 | pass, 4 survivors (2 in the eco1 terms) | r15 | ed3f636 | met |
-| line and branch coverage | 90% | pass | r15 | ed3f636 | met |
-| equivalence with the patched RTL | proved | pass | r15 | ed3f636 | met |
-| outputs of the changed modules, frozen against eco1 | proved | complete k-induction, test enable low (`make check-eco1-equiv`) | r15 | 2b1bef0 | met |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged; 156 cells added, 2,405 resized, 903 nets rerouted | r15 | ed3f636 | met |
-| setup at SS, extracted, func / shift | slack 0 or more | +8.4 ps / +6.72 ns (release database -3.3 ps) | r15 | ed3f636 | met on eco1 |
-| hold at SS and FF, both modes | slack 0 or more | +8.9 ps at FF | r15 | ed3f636 | met |
-| clock insertion, SS / FF | 350 ps | 302.0 / 188.8 ps (`make check-clock`) | r15 | ed3f636 | met |
-| clock skew, SS / FF | 80 ps | 52.1 / 32.0 ps | r15 | ed3f636 | met |
-| static IR drop, VDD / VSS, Pad feed | 3% | 1.57% / 1.51% | r15 | ed3f636 | met |
-| slew, capacitance, port buffers | no violation | none | r15 | ed3f636 | met |
-| routing, DRC, LVS | clean | clean (DRC on 41 of 204 windows) | r15 | ed3f636 | met |
-| SLVT share | at most 25% | 19.0% (`make check-share`) | r15 | ed3f636 | met |
-| flops behind clock gates | at least 90% | 99.5% | r15 | ed3f636 | met |
-| scan chains | 8 on clk, 1 on ring_clk, under 500 | 8 x 494 and 164, all shift (`make check-scan`) | r15 | ed3f636 | met |
-| full-load power, not above release 1.0 | 37.2 mW | 37.09 mW (release 1.0: 37.20 mW, r12) | r15 | ed3f636 | met |
-| idle power, share of full load | 15% | 3.09% | r15 | ed3f636 | met |
-| partial power at every WINDOW, share of full load | 60% | 52.36% (16) to 57.75% (1), 59.93% (5), 60.17% (3) | r15 | ed3f636 | open at WINDOW 3 |
-| hand-off views read back | pass | LEF, Liberty SS and FF late and min, SPEF pass (`make check-views`) | r15 | ed3f636 | met |
-| committed views equal a fresh build | Liberty within 0.5 ps or 1% | all equal (views of this build) | r15 | ed3f636 | met on this build |
-| die | 19,021 um2 | 168.369 x 112.972 um | r15 | ed3f636 | met |
-| placed standard cells | about 50,000 (estimate) | 79,344 | r15 | ed3f636 | see the specification, Size |
+| throughput (bench) | 4 symbols, 1 estimate a cycle | 4.0 and 1.0 | r16 | fe62221 | met |
+| bench, 12 runs against the model, RTL and gates | pass | pass, frozen and eco1 RTL and netlists | r16 | fe62221 | met |
+| mutants, all / control | 85% / 70% | 93.3% / 90% on eco1 (93.3% / 95% frozen), 4 survivors (2 in the eco1 terms) | r16 | fe62221 | met |
+| line and branch coverage | 90% | 100% / 99.3% | r16 | fe62221 | met |
+| equivalence with the patched RTL | proved | pass | r16 | fe62221 | met |
+| outputs of the changed modules, frozen against eco1 | proved | complete k-induction, test enable low (`make check-eco1-equiv`) | r16 | fe62221 | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged; 156 cells added, 2,408 resized, 903 nets rerouted | r16 | fe62221 | met |
+| setup at SS, extracted, func / shift | slack 0 or more | eco1 +8.4 ps / +6.72 ns; release database +10.9 ps / +6.72 ns | r16 | fe62221 | met |
+| hold at SS and FF, both modes | slack 0 or more | +8.9 ps at FF (both databases) | r16 | fe62221 | met |
+| clock insertion, SS / FF | 350 ps | 302.0 / 188.8 ps (`make check-clock`) | r16 | fe62221 | met |
+| clock skew, SS / FF | 80 ps | 52.1 / 32.0 ps | r16 | fe62221 | met |
+| static IR drop, VDD / VSS, Pad feed | 3% | 1.57% / 1.51% | r16 | fe62221 | met |
+| slew, capacitance, port buffers | no violation | none | r16 | fe62221 | met |
+| routing, DRC, LVS | clean | clean (DRC on 41 of 204 windows) | r16 | fe62221 | met |
+| SLVT share | at most 25% | 18.9% (`make check-share`) | r16 | fe62221 | met |
+| flops behind clock gates | at least 90% | 99.5% | r16 | fe62221 | met |
+| scan chains | 8 on clk, 1 on ring_clk, under 500 | 8 x 494 and 164, all shift (`make check-scan`) | r16 | fe62221 | met |
+| full-load power, not above release 1.0 | 37.2 mW | 37.09 mW (release 1.0: 37.20 mW, r12) | r16 | fe62221 | met |
+| idle power, share of full load | 15% | 3.09% | r16 | fe62221 | met |
+| partial power at every WINDOW, share of full load | 60% | 52.36% (16) to 57.75% (1), 59.93% (5), 60.17% (3) | r16 | fe62221 | open at WINDOW 3 |
+| hand-off views read back | pass | LEF, Liberty SS and FF late and min, SPEF pass (`make check-views`) | r16 | fe62221 | met |
+| committed views equal a fresh build | Liberty within 0.5 ps or 1% | 0 entries differ in C; B's views identical byte for byte | r16 | fe62221 | met |
+| the same databases from two clean builds | identical | byte-identical to the clock tree and after detailed route; same final and ECO layouts | r16 | 91927a8, fe62221 | met |
+| die | 19,021 um2 | 168.369 x 112.972 um | r16 | fe62221 | met |
+| placed standard cells | about 50,000 (estimate) | 79,344 | r16 | fe62221 | see the specification, Size |
 
 Standard-cell power at TT with extracted parasitics (`make check-power` on the
-ECO database, sixteen windows): full load 37.09 mW, idle 1.15 mW, partial
+ECO database of run r16, sixteen windows; run r15 read the same figures): full load 37.09 mW, idle 1.15 mW, partial
 load 19.42 mW at `WINDOW` 16 and 22.31 mW at `WINDOW` 3, the worst. Release
 1.0 read 37.20, 1.19, 19.99 and 22.90 mW (run r12), and 24.23 mW at `WINDOW`
 1, now 21.42 mW. The split by group and unit at every window, before and after
@@ -91,13 +96,16 @@ the ECO, is in run r15.
 
 ## What is open
 
-- Partial load at `WINDOW` 3 (60.17%, see Release 1.1). Three attempts were
-  made: the two enable changes of the ECO (60.19% on the r12 database), the
-  same with leakage recovery (60.17%), and the ECO on the new build.
-- Setup of the rebuilt release database (-3.3 ps) and the rebuilt check of a
-  later rebuild, both from the detailed router (runs r14 and r15).
+- Partial load at `WINDOW` 3 (60.17%, see Release 1.1), in `signoff/pending`.
+  Three attempts were made: the two enable changes of the ECO (60.19% on the
+  r12 database), the same with leakage recovery (60.17%), and the ECO on a
+  new build (60.17%, runs r15 and r16).
 - Two mutant survivors in the new held-value terms have no test, because the
   testbench is locked for the ECO (verification plan).
+- The second build's final stage, ECO and views ran on its own build folder
+  from a fresh clone of fe62221 with the earlier stages' stamps renamed by
+  hand, since those stages' inputs did not change; a second build of
+  fe62221 from an empty folder was not made (run r16).
 - `signoff run` lists `lock` as not applicable in a clone without the lock
   folder beside it; the release runs were made in a checkout that has it.
 
@@ -153,5 +161,7 @@ that shows it failing on a bad input. `make eco` is the older repair stage
 
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make bench` runs the testbench alone, `make place`, `make cts`, `make route`
-and `make final` run the flow stage by stage. Each stage runs again only when
+and `make final` run the flow stage by stage; the final stage swaps the cells
+of paths under 8 ps of setup slack for their SLVT twins on the extracted
+wires before its reports. Each stage runs again only when
 the content of its inputs changes. Build output goes to `build/`.
