@@ -30,6 +30,10 @@ Builds
    * - C
      - clean checkout of commit fe62221 in an empty folder
      - this run, every stage
+   * - D
+     - clean checkout of commit 8d8ad8a (the flow inputs of fe62221) in an
+       empty folder
+     - this run, every stage, after the records of B and C were written
 
 Every build ran on this machine at the flow's eight threads. Between 91927a8
 and fe62221 the only input of the stages up to the route that changed is
@@ -262,6 +266,38 @@ The power figures equal run r15's because the final stage's three SLVT cells
 and the ECO's threshold swaps on the two databases differ in leakage only,
 by less than the last digit shown.
 
+A second build of the release commit
+====================================
+
+Build D repeats C from an empty folder with a clean checkout of commit
+8d8ad8a, whose flow inputs are those of fe62221, so that the views are
+reproduced by a build of the commit that carries them without renamed stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - D against C
+   * - ``1_synth`` to ``4_cts``, ``5_2_route``, ``5_route``, ``6_1_fill``,
+       ``6_final`` (``.odb``)
+     - identical byte for byte; the detailed router reported the same
+       violations after each pass
+   * - ``5_1_grt.odb``
+     - bytes differ, as between A, B and C
+   * - ``6_final.spef``
+     - identical but for the ``*DATE`` line
+   * - ``views/``: LEF, Liberty SS and FF, late and min, netlists
+     - identical byte for byte to C's and to the committed views
+   * - ECO ``6_final.odb``
+     - bytes differ; DEF identical, as between B and C
+   * - ECO ``6_final.spef``
+     - identical but for the ``*DATE`` line
+   * - ``views/eco1/``: LEF, Liberty SS and FF, late and min, netlists
+     - identical byte for byte to C's and to the committed views
+
+D's ECO read +8.43 ps setup and +8.87 ps hold on its extracted wires, as C's
+did.
+
 What is open
 ============
 
@@ -272,4 +308,4 @@ What is open
   decoded. Nothing built from them differs.
 - Build B's final stage, ECO and views ran from a fresh clone of fe62221 on
   B's build folder, with its stamps up to the route renamed by hand (see
-  Builds); a second build of fe62221 from an empty folder was not made.
+  Builds). Build D is the second build from an empty folder.

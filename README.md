@@ -26,8 +26,9 @@ resynthesized patched RTL and a formal proof of both changed modules
 
 Release 1.1 is commit 8d8ad8a. Its release database and ECO database were
 built by make from a clean checkout of commit fe62221 into an empty folder
-(build C of run r16), and a second build (B) reproduced both layouts and
-every committed view. The commits after fe62221 change no input of the flow.
+(build C of run r16). Two more builds reproduced both layouts and every
+committed view byte for byte: D, a clean checkout of commit 8d8ad8a built from
+an empty folder, and B. The commits after fe62221 change no input of the flow.
 On build C, in a checkout of commit 8d8ad8a, `signoff run --release` gives
 `SIGNOFF PASS cpr: 30 passed` for `signoff/cpr.toml` and
 `SIGNOFF PASS cpr_eco1: 31 passed` for `signoff/cpr_eco1.toml`, and every
@@ -82,8 +83,8 @@ are estimates, as are power and IR drop.
 | idle power, share of full load | 15% | 3.09% | r16 | fe62221 | met |
 | partial power at every WINDOW, share of full load | 60% | 52.36% (16) to 57.75% (1), 59.93% (5), 60.17% (3) | r16 | fe62221 | open at WINDOW 3 |
 | hand-off views read back | pass | LEF, Liberty SS and FF late and min, SPEF pass (`make check-views`) | r16 | fe62221 | met |
-| committed views equal a fresh build | Liberty within 0.5 ps or 1% | 0 entries differ in C; B's views identical byte for byte | r16 | fe62221 | met |
-| the same databases from two clean builds | identical | byte-identical to the clock tree and after detailed route; same final and ECO layouts | r16 | 91927a8, fe62221 | met |
+| committed views equal a fresh build | Liberty within 0.5 ps or 1% | 0 entries differ in C; B's and D's views identical byte for byte | r16 | fe62221, 8d8ad8a | met |
+| the same databases from two clean builds | identical | byte-identical to the clock tree and after detailed route; same final and ECO layouts (builds A to D) | r16 | 91927a8, fe62221, 8d8ad8a | met |
 | die | 19,021 um2 | 168.369 x 112.972 um | r16 | fe62221 | met |
 | placed standard cells | about 50,000 (estimate) | 79,344 | r16 | fe62221 | see the specification, Size |
 
@@ -102,10 +103,6 @@ the ECO, is in run r15.
   new build (60.17%, runs r15 and r16).
 - Two mutant survivors in the new held-value terms have no test, because the
   testbench is locked for the ECO (verification plan).
-- The second build's final stage, ECO and views ran on its own build folder
-  from a fresh clone of fe62221 with the earlier stages' stamps renamed by
-  hand, since those stages' inputs did not change; a second build of
-  fe62221 from an empty folder was not made (run r16).
 - `signoff run` lists `lock` as not applicable in a clone without the lock
   folder beside it; the release runs were made in a checkout that has it.
 
