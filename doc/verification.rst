@@ -301,7 +301,7 @@ them are the known survivors at ``rtl/cpr_runsum.sv:64`` and ``:68`` and
 ``rtl/cpr_dl_ram.sv:35`` and ``:40``. Five cover eco1: the fold gate on
 ``in_changed`` alone (12 of 12 runs fail), the first stage flag without ``A``
 (12 of 12), the pair enable without its entry flags (3 of 12), and the pair
-and product enables without their held-value terms (1 and 2 of 12, in the
+and product enables without their held-value terms (2 of 12 each, in the
 ``irregular`` and ``numeric`` runs). The last two show that only transitions
 between loads reach the held-value terms. No case runs ``WINDOW`` 1 at partial
 load, so the fold recipe is caught on the few loads with ``A`` clear that each
@@ -310,26 +310,99 @@ case has, such as a drain to idle or a restart.
 ECO eco1 and the mutants
 ------------------------
 
-``signoff run signoff/cpr_eco1.toml --only mutants`` on the eco1 RTL passed
-both bars and left four survivors. Two are the known ones
-(``cpr_dl_ram.sv:35`` and an adder bit of ``u_cordic_smooth``). Two are in
-the new held-value terms and have no test, because the testbench is locked
-for the ECO:
+The default draw of ``signoff run signoff/cpr_eco1.toml --only mutants`` on
+the eco1 RTL contains two mutants in the held-value terms of the odd taps. A
+mutation of either term leaves a stale value in ``F``, so both are functional
+escapes. The testbench is locked for the ECO, and the stimulus that catches
+them is a segment at the end of the ``numeric`` case.
+
+The segment runs at ``WINDOW`` 1 with the reset weights and starts from the
+estimate (181, -181) that the diagonal block leaves. For each tap it offers
+three single blocks. The held block correlates to a vector with one half
+zero. The centre block follows it by the tap's distance, so that the pair of
+that tap loads the held block's correlation. The lone block comes 40 cycles
+later, with no other valid block within ten cycles, and clears the pair and
+then the product. The centre and lone blocks correlate along the estimate
+that they meet, which keeps the estimate the same for both taps.
 
 .. list-table::
    :header-rows: 1
 
-   * - survivor
+   * - tap
+     - held block, every lane
+     - correlation
+     - centre and lone blocks, every lane
+     - clk lines (held, centre, lone)
+   * - 3
+     - (-160, -160)
+     - (0, -1280)
+     - (-160, 1)
+     - 5258, 5261, 5301
+   * - 9
+     - (-160, 160)
+     - (1280, 0)
+     - (-160, 1)
+     - 5381, 5390, 5430
+
+``tests/gen_cases.py`` asserts for each tap that the pair at the centre block
+holds one half only, that no valid block loads the pair again before the lone
+block, and that the model's smoothed phase of the lone block (896) equals the
+phase of ``F`` summed from the correlations. A bank that kept the pair would
+add the tap's weight times the pair to ``F`` and turn the phase to 827
+(tap 3) or 943 (tap 9). The generator fails unless that turn changes the lone
+block's output.
+
+Each mutation was also applied by hand to a copy of the eco1 RTL, and the
+bench was built on each copy with Verilator and run in all twelve runs (run
+r18). The unchanged copy passes every run with both the earlier and the new
+cases. Each mutated copy passes every run with the earlier cases and fails
+only ``numeric`` with the new ones. The failures begin at the lone block's
+output, 29 lines after it, because ``dm_data`` then holds the wrong block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
      - change
-     - what would catch it
+     - ``numeric`` on the mutated copy
    * - ``cpr_wiener.sv:186``, tap 3
      - ``|tap_product_q`` stuck at 0 in ``product_held``
-     - a product bank whose ``q`` half alone is non-zero when its pair
-       clears, for example a valid block with ``I`` = 0 between full and
-       partial load
+     - 177 ``clk`` mismatches, the first at line 5330
    * - ``cpr_wiener.sv:185``, tap 9
      - ``|pair_i`` inverted in ``pair_held``
-     - a pair of tap 9 with ``I`` non-zero and ``Q`` zero that must clear
+     - 48 ``clk`` mismatches, the first at line 5459
+
+The mutants check of both configurations was run on the earlier cases and on
+the new ones, with the default draw (run r18). The sign-off check caught
+mutants 97 (tap 3) and 104 (tap 9) in ``test=numeric``, with the same
+mismatch counts as above. Every survivor after the change is one of the
+known survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - cases
+     - all modules
+     - control logic
+     - survivors
+   * - ``cpr``
+     - before and after
+     - 28 of 30
+     - 19 of 20
+     - ``cpr_dl_ram.sv:35``, ``cpr_cordic.sv:145``, ``cpr_runsum.sv:64``
+   * - ``cpr_eco1``
+     - before
+     - 28 of 30
+     - 18 of 20
+     - ``cpr_dl_ram.sv:35``, ``cpr_cordic.sv:145`` (line 151 of the eco1
+       RTL), ``cpr_wiener.sv:186`` (tap 3), ``cpr_wiener.sv:185`` (tap 9)
+   * - ``cpr_eco1``
+     - after
+     - 28 of 30
+     - 20 of 20
+     - ``cpr_dl_ram.sv:35``, ``cpr_cordic.sv:145`` (line 151 of the eco1
+       RTL)
 
 Project checks
 ==============

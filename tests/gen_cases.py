@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.append(str(ROOT))
 
-from model.cpr_model import CprModel, cordic_phase, decide  # noqa: E402
+from model.cpr_model import CprModel, cordic_phase, cos_sin, decide  # noqa: E402
 
 LANES = 2
 DATA_BITS = 40 * LANES
@@ -1028,6 +1028,37 @@ def correlated_block(target_i, target_q):
     raise AssertionError(f"no block correlates to ({target_i}, {target_q})")
 
 
+# a block of equal lanes, the largest sample whose correlation with the estimate passes wanted
+def designed_block(estimate, wanted, limit=160):
+    samples = sorted(itertools.product(range(-limit, limit + 1), repeat=2), key=lambda s: (-abs(complex(*s)), s))
+    for sample in samples:
+        if wanted(tentative_correlation([sample], estimate)):
+            return [sample] * (2 * LANES)
+    raise AssertionError(f"no block meets the condition with the estimate {estimate}")
+
+
+# odd taps whose pair clears while it holds Q alone (I zero) or I alone
+ONE_SIDED_PAIRS = ((3, 0), (9, 1))
+
+
+def block_correlation(case, block):
+    return case.trace[block + 4]["c"] or (0, 0)
+
+
+def tap_pair(case, block, tap):
+    older, newer = block_correlation(case, block - tap), block_correlation(case, block + tap)
+    return (older[0] + newer[0], older[1] + newer[1])
+
+
+def smoothing_sum(case, block):
+    weights = case.trace[block + 16]["config"]
+    total = [weights[0] * part for part in block_correlation(case, block)]
+    for tap in range(1, 11):
+        for axis in (0, 1):
+            total[axis] += weights[tap] * tap_pair(case, block, tap)[axis]
+    return total
+
+
 def numeric_case(final=None):
     case = Case("numeric", 10)
     case.channel = Channel(case.rng, noise=0.0, linewidth=0.0, offset=0.0)
@@ -1111,12 +1142,30 @@ def numeric_case(final=None):
     case.traffic(lambda case, k, block=block: k <= block)
     case.run(60)
     diagonal = (block, estimate, [read_phases(case) for _ in range(2)])
-    return case, designated, turns, tentative, diagonal
+
+    # odd-tap pairs with one half zero, cleared by a lone block
+    # The centre and lone blocks correlate along their estimate, so that the
+    # next tap starts from the same one.
+    clears = []
+    for tap, axis in ONE_SIDED_PAIRS:
+        case.run(40)
+        case.simulate()
+        estimate = case.trace[-1]["table"]
+        phase = case.trace[-1]["causal_phase"]
+        held = len(case.clk_lines)
+        centre = held + tap
+        cleared = centre + 40
+        case.overrides[held] = designed_block(estimate, lambda c, axis=axis: c[axis] == 0 and c[1 - axis] != 0)
+        case.overrides[centre] = case.overrides[cleared] = designed_block(estimate, lambda c: cordic_phase(*c) == phase)
+        case.traffic(lambda case, k, blocks=(held, centre, cleared): k in blocks)
+        case.run(cleared - held + LATENCY + 11)
+        clears.append((tap, axis, held, centre, cleared))
+    return case, designated, turns, tentative, diagonal, clears
 
 
 @test
 def numeric():
-    probe, designated, _, _, _ = numeric_case()
+    probe, designated, _, _, _, _ = numeric_case()
     clk_out = probe.simulate()[0]
     final = []
     estimates = []
@@ -1126,7 +1175,7 @@ def numeric():
         assert samples[1] == (sin, cos), f"numeric: probe of block {block} gave {samples}"
         estimates.append((cos, sin))
         final.append(numeric_blocks(cos, sin)[len(final)])
-    case, _, turns, tentative, diagonal = numeric_case(final)
+    case, _, turns, tentative, diagonal, clears = numeric_case(final)
     clk_out = case.simulate()[0]
     for block, (cos, sin), samples in zip(designated, estimates, final):
         expected = [derotate(sample, cos, sin) for sample in samples]
@@ -1154,6 +1203,26 @@ def numeric():
     for beats in reads:
         causal = phase_values(case, beats)[0]
         assert causal == cordic_phase(*correlation) and causal % 256 == 128, f"numeric: diagonal phase read as {causal}"
+
+    # a bank that kept the one-sided pair would turn the lone block
+    assert [entry[:2] for entry in clears] == list(ONE_SIDED_PAIRS), f"numeric: one-sided pairs {clears}"
+    for tap, axis, held, centre, cleared in clears:
+        pair = tap_pair(case, centre, tap)
+        assert pair[axis] == 0 and pair[1 - axis], f"numeric: tap {tap} pair holds {pair}"
+        assert case.trace[centre]["est"] == case.trace[cleared]["est"], f"numeric: tap {tap} segment moved the estimate"
+        later = [block for block in range(centre + 1, cleared + 11) if case.trace[block + 4]["c"] is not None]
+        assert later == [cleared] and tap_pair(case, cleared, tap) == (0, 0), \
+            f"numeric: tap {tap} pair is next loaded by blocks {later}"
+        total = smoothing_sum(case, cleared)
+        got = case.trace[cleared + LATENCY]["out_phase"]
+        assert got == cordic_phase(*(part >> 8 for part in total)), f"numeric: block {cleared} has the phase {got}"
+        weight = case.trace[cleared + 16]["config"][tap]
+        stale = cordic_phase(*((part + weight * held_part) >> 8 for part, held_part in zip(total, pair)))
+        samples = case.clk_lines[cleared][3]
+        expected = [derotate(sample, *cos_sin(got)) for sample in samples]
+        assert clk_out[cleared + LATENCY][2] == expected, f"numeric: lone block {cleared} gave {clk_out[cleared + LATENCY]}"
+        assert expected != [derotate(sample, *cos_sin(stale)) for sample in samples], \
+            f"numeric: a stale tap {tap} bank leaves block {cleared} as it is"
     for key in ("causal_phase", "smooth_phase"):
         phases = [entry[key] for entry in case.trace if entry["known"] and not entry["rst"]]
         assert crossings(phases, 0) >= 2, f"numeric: {key} never wraps"
