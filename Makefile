@@ -76,12 +76,13 @@ clean:
 	rm -rf build/signoff build/flow
 
 # layout picture for the README and the run records
-IMAGE_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.odb))
+IMAGE_DB ?= $(firstword $(wildcard $(ECO1_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/3_place.odb))
 
 layout-image:
-	IMAGE_DB=$(IMAGE_DB) IMAGE_FILE=$(CURDIR)/build/layout.png QT_QPA_PLATFORM=offscreen \
+	mkdir -p build
+	IMAGE_DB=$(IMAGE_DB) IMAGE_FILE=$(CURDIR)/build/layout.png IMAGE_RUN="$(IMAGE_RUN)" QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/layout_image.tcl
-	convert build/layout.png -resize 640x -colors 16 -strip PNG8:runs/layout.png
+	convert build/layout.png -resize 640x -dither None -remap build/layout_palette.png -strip PNG8:runs/layout.png
 	convert build/layout_congestion.png -resize 640x -colors 32 -strip PNG8:runs/congestion.png
 
 # static drop picture from the last sign-off run
