@@ -17,6 +17,7 @@ utl::info FLW 970 "release database: hold WNS [eco_worst_slack fast min] ps at f
 utl::info FLW 961 "[eco_leakage_swap 100] SLVT cells with 100 ps of setup slack or more swapped for their LVT twins"
 
 source $::env(CPR_FLOW)/eco_place.tcl
+source $::env(CPR_FLOW)/eco_route.tcl
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -291,62 +292,7 @@ utl::info FLW 964 "$refilled fillers placed in the sites that the eco opened"
 global_connect
 check_placement -verbose
 
-# reroute the touched nets
-set touched [lsort -unique $touched]
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-utl::info FLW 978 "[llength $touched] nets touched, $unrouted nets without detailed wires"
-if {$unrouted > [llength $touched]} {
-    utl::error FLW 979 "[expr {$unrouted - [llength $touched]}] untouched nets lost their wires"
-}
-
-# clock rules off for the route
-# Read back from the database, the clock nets' double-spacing rules flag some 700 spacing violations at their own pins, which the router accepted when it laid them and cannot mend on nets that it holds. They are lifted for this route and put back after it.
-set clock_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend clock_rules $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-
-# detailed route
-set drc_report $::env(REPORTS_DIR)/6_eco1_drc.rpt
-file delete {*}[glob -nocomplain $drc_report*]
-set_debug_level DRT report 1
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 1 -verbose 1
-set_debug_level DRT report 0
-foreach {net rule} $clock_rules {
-    $net setNonDefaultRule $rule
-}
-
-set count -1
-foreach report [lsort -dictionary [glob -nocomplain $drc_report-*.rpt]] {
-    regexp {\-(\d+)\.rpt$} $report -> pass
-    set stream [open $report]
-    set count [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    utl::info FLW 966 "route pass $pass: $count violations ([file tail $report])"
-}
-set violations [drt::detailed_route_num_drvs]
-if {$count != 0 || $violations} {
-    utl::error FLW 967 "detailed routing ended with $violations violations, the last pass report listing $count"
-}
+eco_route $touched $::env(REPORTS_DIR)/6_eco1_drc.rpt ""
 
 utl::info FLW 969 "[expr {[llength [$block getInsts]] - $cell_count}] cells more than the release database"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

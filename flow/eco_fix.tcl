@@ -68,6 +68,7 @@ if {![llength $ports] && ![dict size $pins]} {
 }
 
 source $::env(CPR_FLOW)/eco_place.tcl
+source $::env(CPR_FLOW)/eco_route.tcl
 
 # one round
 # Each round buffers what is left, routes the touched nets and extracts the whole block. Rerouting shifts the coupling of nets beside the touched ones by a few ps, so the margin is judged only on extracted wires, and a pin that falls back under it gets a buffer in the next round. Each round starts a session of its own from the database that the round before wrote, because a second round in one session, after the extraction, lost the wires of 64 untouched nets.
@@ -145,66 +146,7 @@ utl::info FLW 998 "round $round: $refilled fillers placed in the sites left open
 global_connect
 check_placement -verbose
 
-# reroute the touched nets
-set touched [lsort -unique $touched]
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-
-# Every other signal net must still hold its detailed wires, or the router would rebuild it.
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-utl::info FLW 986 "round $round: [llength $touched] nets touched, $unrouted nets without detailed wires"
-if {$unrouted > [llength $touched]} {
-    utl::error FLW 993 "[expr {$unrouted - [llength $touched]}] untouched nets lost their wires"
-}
-
-# clock rules off for the route
-# Read back from the database, the clock nets' double-spacing rules flag some 700 spacing violations at their own pins on M1 and M2, which the router accepted when it laid those wires and cannot mend on nets that it holds. The rules are taken off for this route and put back after it, so new wires keep the default spacing to the clock nets.
-set clock_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend clock_rules $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-utl::info FLW 999 "round $round: the spacing rules of [expr {[llength $clock_rules] / 2}] clock nets are lifted for this route"
-
-# detailed route
-# Nets that kept their wires are held in the first three passes, so only the touched nets are routed. The first two passes still visit every tile of the die, about 12 minutes each at four threads, and later ones only the tiles with violations. The debug level writes a report after every pass, the first included.
-set drc_report $::env(REPORTS_DIR)/6_eco_round${round}_drc.rpt
-file delete {*}[glob -nocomplain $drc_report*]
-set_debug_level DRT report 1
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 1 -verbose 1
-set_debug_level DRT report 0
-foreach {net rule} $clock_rules {
-    $net setNonDefaultRule $rule
-}
-
-# A round is clean only when the router counts no violation and its last pass report lists none.
-set count -1
-foreach report [lsort -dictionary [glob -nocomplain $drc_report-*.rpt]] {
-    regexp {\-(\d+)\.rpt$} $report -> pass
-    set stream [open $report]
-    set count [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    utl::info FLW 995 "round $round, route pass $pass: $count violations ([file tail $report])"
-}
-set violations [drt::detailed_route_num_drvs]
-if {$count != 0 || $violations} {
-    utl::error FLW 996 "round $round: detailed routing ended with $violations violations, the last pass report listing $count"
-}
+eco_route $touched $::env(REPORTS_DIR)/6_eco_round${round}_drc.rpt "round $round: "
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

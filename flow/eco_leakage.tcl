@@ -35,9 +35,9 @@ proc eco_leakage_swap {margin} {
 }
 
 # LVT and RVT cells on the worst setup paths swapped for their SLVT twins
-# A detailed route that does not repeat can leave the release database a few ps short on one path, and the ECO may not move
-# a cell. Each round swaps the data cells and flip-flops on the paths under the margin and times the block again. Cells
-# that drive a clock net and clock gates are left alone, so that the clock tree keeps its cells.
+# The detailed route can leave a path a few ps short on the extracted wires, and the final stage and the ECO must not move
+# a cell there. Each round swaps the data cells and flip-flops on the paths under the margin and times the block again.
+# Cells that drive a clock net and clock gates are left alone, so that the clock tree keeps its cells.
 proc eco_drives_clock {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

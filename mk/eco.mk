@@ -14,10 +14,10 @@ ECO_STAMPS := $(ECO_HOME)/stamps
 # Inputs from the main flow are named by the key of its final stage. Inputs
 # from elsewhere are hashed themselves, which takes a few seconds.
 ifeq ($(ECO_SOURCE),$(abspath $(FLOW_RESULTS)))
-ECO_KEY := $(call flow_hash,flow/eco_fix.tcl flow/eco_place.tcl mk/eco.mk)$(FLOW_KEY_final)
+ECO_KEY := $(call flow_hash,flow/eco_fix.tcl flow/eco_place.tcl flow/eco_route.tcl mk/eco.mk)$(FLOW_KEY_final)
 ECO_AFTER := $(FLOW_STAMP_final)
 else
-ECO_KEY := $(call flow_hash,flow/eco_fix.tcl flow/eco_place.tcl mk/eco.mk flow/eco.tcl flow/final.tcl flow/config.mk \
+ECO_KEY := $(call flow_hash,flow/eco_fix.tcl flow/eco_place.tcl flow/eco_route.tcl mk/eco.mk flow/eco.tcl flow/final.tcl flow/config.mk \
 	$(addprefix $(ECO_SOURCE)/,$(ECO_INPUTS) 6_final.spef))
 ECO_AFTER :=
 endif

@@ -25,7 +25,7 @@ endif
 
 ECO1_KEY_rtl := $(call flow_hash,eco/eco1.patch design.json $(FLOW_RTL))
 ECO1_KEY_synth := $(call flow_hash,$(FLOW_COMMON) flow/synth_keep.tcl flow/scan_swap.tcl)$(ECO1_KEY_rtl)
-ECO1_KEY_layout := $(call flow_hash,flow/eco1.tcl flow/eco1_timing.tcl flow/eco_place.tcl flow/eco_leakage.tcl flow/eco.tcl flow/final.tcl mk/eco1.mk)$(ECO1_KEY_source)
+ECO1_KEY_layout := $(call flow_hash,flow/eco1.tcl flow/eco1_timing.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco.tcl flow/final.tcl mk/eco1.mk)$(ECO1_KEY_source)
 ECO1_STAMP_rtl := $(ECO1_STAMPS)/rtl-$(call flow_hash_short,$(ECO1_KEY_rtl))
 ECO1_STAMP_synth := $(ECO1_STAMPS)/synth-$(call flow_hash_short,$(ECO1_KEY_synth))
 ECO1_STAMP_layout := $(ECO1_STAMPS)/layout-$(call flow_hash_short,$(ECO1_KEY_layout))
