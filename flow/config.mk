@@ -53,6 +53,10 @@ export POST_PDN_TCL = $(CPR_FLOW)/pdn_check.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# The timing-driven placer tries its repair virtually and undoes it in order. With the repair kept, the database's free
+# slots came out in an order that changed with the paths and the environment (the heap layout) and with the thread count,
+# and the resize step numbers its buffers from those slots, so builds of the same inputs routed differently (run r17).
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(CPR_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CPR_FLOW)/place_check.tcl
 

@@ -69,13 +69,9 @@ $(FLOW_STAMP_floorplan): | $(FLOW_STAMP_synth)
 	$(ORFS) do-floorplan
 	$(call flow_end,floorplan)
 
-# Global placement runs on one thread. At eight threads it places the same, but leaves the database's free
-# lists in another order, so that the buffers of the resize step get other net numbers, and the detailed
-# router, which takes nets in that order, routes differently (run r16).
 $(FLOW_STAMP_place): | $(FLOW_STAMP_floorplan)
 	$(call flow_begin,place)
-	$(ORFS) NUM_CORES=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_end,place)
 
 $(FLOW_STAMP_cts): | $(FLOW_STAMP_place)
