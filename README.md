@@ -97,6 +97,19 @@ the ECO, is in run r15.
 
 ## What is open
 
+- Release 1.1 fails `rebuilt` from a clean checkout on another machine. A
+  clean checkout of commit d3be036 (the flow inputs of 8d8ad8a), built by
+  `make signoff` into an empty folder on a second machine (15 cores, AVX2
+  without AVX-512), gave `SIGNOFF FAIL cpr: 29 passed; failed: rebuilt` and
+  `SIGNOFF FAIL cpr_eco1: 30 passed; failed: rebuilt`. Every other check
+  passed there: release database setup +14.46 ps at SS after the final
+  stage's swap, hold +7.84 ps at FF, ECO database setup +8.07 ps and hold
+  +8.84 ps, IR drop 1.575%, partial load at `WINDOW` 3 60.17% and full load
+  37.079 mW. Its resize step gave the same buffers in other slots of the
+  database, its detailed route differed from the first pass, and the port
+  timing of its views moved by up to 7.4 ps (`ring_out_data[6]`) against the
+  committed ones. Release 1.1 repeats only on a machine, path and environment
+  like those of run r16. Run r17 finds the cause in global placement.
 - Partial load at `WINDOW` 3 (60.17%, see Release 1.1), in `signoff/pending`.
   Three attempts were made: the two enable changes of the ECO (60.19% on the
   r12 database), the same with leakage recovery (60.17%), and the ECO on a
