@@ -58,6 +58,7 @@ export PLACE_DENSITY = 0.62
 # and the resize step numbers its buffers from those slots, so builds of the same inputs routed differently (run r17).
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(CPR_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(CPR_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(CPR_FLOW)/place_check.tcl
 
 # clock tree and repair
