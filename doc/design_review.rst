@@ -8,7 +8,11 @@ material. The power grid and its feed model were reviewed the same way
 before the grid of run r08 was built (findings P1 to P6). The enables of ECO
 eco1 were worked through the testbench's valid patterns, restarts, each reset
 and scan shift from the specification and the ECO's own document alone,
-before the patch was final (findings E1 to E11). Each finding below
+before the patch was final (findings E1 to E11). The plan of three attempts
+on partial-load power at ``WINDOW`` 3 (a clock gate moved to its tap, smaller
+quadrant and tap buffers, RVT cells in the causal chain) was reviewed from the
+specification and that plan alone before its first tree build (findings C1 to
+C8). Each finding below
 is a failing case that could be shown on the plan. The specification carries the fix, and the named test or run covers it.
 Test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -263,3 +267,67 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - The specification gives the rule, and full load is measured on the
        ECO's netlist.
      - ``make check-power``; run r15
+   * - C1
+     - A gate moved 94 um from its bank to its tap drives the whole gate-to-bank
+       wire. With ICGx1 the delay from tap to the first buffer rises from 85 to
+       155 ps at SS and the slew at the bank from 34 to 215 ps, while a gate
+       moved 20 um gains 14 ps, so the spread between banks grows from 25 to
+       about 90 ps.
+     - high
+     - Each moved gate takes the ICG size that its wire needs (ICGx4 gives
+       70 ps of slew at 94 um), and no buffer level is added.
+     - ``make check-clock`` (insertion, skew, slew) and sign-off timing at SS
+       and FF; run r19
+   * - C2
+     - The saving assumes that the 211 fF of tap wire moves below the gates.
+       Gates that shared one tap route need separate routes after the move
+       (eight gates along 94 um need about 420 um), and at full load the gates
+       open on 98% of edges, so more than 6.5% of extra wire raises full load
+       above 37.09 mW.
+     - high
+     - The distances from each tap to its banks are summed before the run, and
+       gates that open on nearly every edge at ``WINDOW`` 3 (flags, running
+       sum, causal chain) stay where they are.
+     - ``make check-power`` at ``WINDOW`` 3 and full load; run r19
+   * - C3
+     - By the plan's own estimates no attempt alone reaches 60% (60.04%,
+       60.12% and 60.09%), and the first two together pass by 0.002 mW.
+     - medium
+     - The attempts are judged together as well as alone.
+     - ``make check-power``; run r19
+   * - C4
+     - BUFx8 taps add 13 to 16 ps to every sink at SS, so the insertion does
+       not stay the same, and BUFx16f and BUFx12f have the same input pin, so
+       the saving is nearer 0.033 mW.
+     - medium
+     - Insertion margin is measured before and after, and the buffers counted.
+     - ``make check-clock``, ``make check-power``; run r19
+   * - C5
+     - If the matching cells of free-running sinks stay at their banks while
+       gates move, gated sinks arrive up to 86 ps later at SS and 38 ps at FF,
+       which cuts hold from the delay-line pointer into the write-address bank
+       and on scan hops between banks.
+     - medium
+     - Matching cells follow the same rule, or the gates are sized as in C1.
+     - sign-off hold at FF in ``func`` and ``shift``
+   * - C6
+     - The attempts change the clock plan, so the release database is rebuilt
+       under eco1, and a figure taken on the old ECO database does not carry.
+     - medium
+     - The clock plan changes only in the release flow, and eco1 runs on the
+       rebuilt database.
+     - ``make signoff`` from a clean checkout
+   * - C7
+     - RVT is 1.25 to 1.6 times slower than LVT and SLVT at SS. A causal
+       CORDIC stage with 120 ps of slack whose cells each pass a 50 ps margin
+       ends at -45 ps once all are swapped.
+     - high
+     - Cells are swapped with incremental timing, each accepted only if every
+       path through it keeps the margin.
+     - sign-off timing at SS; run r19
+   * - C8
+     - The ring-clock gates have no ``clk`` tap, and a query over every
+       ``cpr_cg`` would move them.
+     - low
+     - Gates are selected by clock.
+     - ``make check-clock`` for ``ring_clk``, ``make check-gating``

@@ -16,6 +16,10 @@ utl::info FLW 970 "release database: hold WNS [eco_worst_slack fast min] ps at f
 # The new gates draw about 0.05 mW at full load, which the recovered SLVT leakage more than pays for.
 utl::info FLW 961 "[eco_leakage_swap 100] SLVT cells with 100 ps of setup slack or more swapped for their LVT twins"
 
+# causal loop thresholds
+# At WINDOW 3 the loop draws 114% of its full-load power, so its cells with slack take RVT.
+utl::info FLW 905 "[eco_loop_rvt_swap {u_runsum/* u_cordic_causal/* u_sincos_causal/*} 30 10] logic cells of the causal loop swapped for their RVT twins"
+
 source $::env(CPR_FLOW)/eco_place.tcl
 source $::env(CPR_FLOW)/eco_route.tcl
 source $::env(FASTROUTE_TCL)

@@ -77,6 +77,73 @@ proc eco_speed_swap {margin rounds} {
     return $swapped
 }
 
+# causal loop logic with setup slack swapped for its RVT twin
+# At an odd WINDOW the causal loop runs on every edge, so its logic draws as much at partial load as at full load. Every LVT
+# and SLVT logic cell of the loop with the margin of slack takes its RVT twin at once. The swaps on or beside any path
+# that then ends under the floor are undone, until no such path is left, because a margin per cell does not hold for a
+# whole path of slower cells.
+proc eco_loop_rvt_swap {patterns margin floor} {
+    set block [ord::get_db_block]
+    set swapped [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set inside 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [string match ICG* [$master getName]] || [eco_drives_clock $inst]} continue
+        if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> stem flavour]} continue
+        set twin [[ord::get_db] findMaster ${stem}R]
+        if {$twin eq "NULL"} continue
+        set worst 1e9
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+        if {$worst >= $margin} {
+            dict set swapped $name [list $inst $master $twin]
+        }
+    }
+    dict for {name swap} $swapped {
+        lassign $swap inst master twin
+        $inst swapMaster $twin
+    }
+
+    for {set round 0} {$round < 40} {incr round} {
+        set undo {}
+        foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $floor -group_path_count 2000 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {$inst eq "NULL"} continue
+                set near [list $inst]
+                set net [sta::sta_to_db_net [$pin net]]
+                if {$net ne "NULL"} {
+                    lappend near {*}[lmap iterm [$net getITerms] {$iterm getInst}]
+                }
+                foreach other $near {
+                    if {[dict exists $swapped [$other getName]]} {
+                        lappend undo [$other getName]
+                    }
+                }
+            }
+        }
+        if {![llength $undo]} break
+        foreach name [lsort -unique $undo] {
+            lassign [dict get $swapped $name] inst master twin
+            $inst swapMaster $master
+            dict unset swapped $name
+        }
+    }
+    return [dict size $swapped]
+}
+
 # worst slack of one corner and side, in ps
 proc eco_worst_slack {corner side} {
     set worst {}
