@@ -150,7 +150,12 @@ straight from their flip-flops lost up to 116 ps on the pre-add paths.
 
 The new gates draw about 0.05 mW at full load, so before the edits every SLVT
 cell with at least 100 ps of setup slack takes its LVT twin, which has the
-same footprint and pins. After the route and the extraction, the cells of any
+same footprint and pins. Then every LVT and SLVT logic cell of the causal
+loop (running sum, causal CORDIC and causal table) with at least 30 ps of
+setup slack takes its RVT twin, and the swaps on or beside any path that ends
+under 10 ps are undone until no such path is left. The loop runs on every
+edge at an odd ``WINDOW``, so its logic draws as much at partial load as at
+full load (run r19). After the route and the extraction, the cells of any
 path under 8 ps of setup slack take their SLVT twins, as the release flow's
 final stage does, so that the ECO's own losses are won back without moving a
 cell (in run r16 it found no such path). Neither swap touches a cell that

@@ -2,8 +2,10 @@
 # The release's final stage leaves every path with 8 ps of setup slack, but the ECO's gates, rerouted nets and leakage
 # swaps can take some of it, and no cell may move here. Cells on paths under 8 ps are swapped for their SLVT twins, as in
 # the release's final stage, which changes no wire, so the extraction still holds and the database is written again.
+# Cells on paths under 2 ps of hold slack at the fast corner then take a slower twin where setup allows.
 set swapped [eco_speed_swap 8 3]
-if {$swapped} {
+set held [eco_hold_swap 2 20 3]
+if {$swapped || $held} {
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
-utl::info FLW 960 "$swapped cells on paths under 8 ps of setup slack swapped for SLVT: hold WNS [eco_worst_slack fast min] ps at fast, setup WNS [eco_worst_slack slow max] ps at slow"
+utl::info FLW 960 "$swapped cells on paths under 8 ps of setup slack swapped for SLVT, $held cells on paths under 2 ps of hold slack for a slower twin: hold WNS [eco_worst_slack fast min] ps at fast, setup WNS [eco_worst_slack slow max] ps at slow"

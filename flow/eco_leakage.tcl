@@ -77,6 +77,48 @@ proc eco_speed_swap {margin rounds} {
     return $swapped
 }
 
+# cells on paths under the hold margin swapped for their next slower twin
+# A routed scan hop with no cell between its flip-flops can end a fraction of a ps under zero at the fast corner, and no
+# cell may move here. The launch flip-flop and the data cells of each such path take their next slower flavour (SLVT to
+# LVT, LVT to RVT), which shares footprint and pins, wherever each of their pins keeps the setup margin at the slow corner.
+proc eco_hold_swap {margin setup_margin rounds} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set cells {}
+        foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+            set pins [[$end path] pins]
+            foreach pin [lrange $pins 0 end-1] {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {$inst eq "NULL"} continue
+                set master [$inst getMaster]
+                if {[string match ICG* [$master getName]] || [eco_drives_clock $inst]} continue
+                if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> stem flavour]} continue
+                set twin [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+                if {$twin eq "NULL"} continue
+                set worst 1e9
+                foreach other [get_pins -of_objects [get_cells [$inst getName]]] {
+                    set slack [get_property $other slack_max]
+                    if {[string is double -strict $slack]} {
+                        set worst [expr {min($worst, $slack)}]
+                    }
+                }
+                if {$worst >= $setup_margin} {
+                    dict set cells [$inst getName] [list $inst $twin]
+                }
+            }
+        }
+        if {![dict size $cells]} {
+            break
+        }
+        dict for {name swap} $cells {
+            lassign $swap inst twin
+            $inst swapMaster $twin
+            incr swapped
+        }
+    }
+    return $swapped
+}
+
 # causal loop logic with setup slack swapped for its RVT twin
 # At an odd WINDOW the causal loop runs on every edge, so its logic draws as much at partial load as at full load. Every LVT
 # and SLVT logic cell of the loop with the margin of slack takes its RVT twin at once. The swaps on or beside any path
