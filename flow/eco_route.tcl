@@ -37,11 +37,33 @@ proc eco_route {touched drc_report label} {
 
     # detailed route
     # Nets that kept their wires are held in the first three passes. The first two passes still visit every tile of the die, and later ones only the tiles with violations. The debug level writes a report after every pass, the first included.
-    file delete {*}[glob -nocomplain $drc_report*]
-    set_debug_level DRT report 1
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -drc_report_iter_step 1 -verbose 1
-    set_debug_level DRT report 0
+    # A cell placed by the eco can take the last access point of a pin on an untouched net, and the router then stops
+    # with DRT-1231 before it writes anything. That net's wires are removed too, and the route starts again.
+    for {set attempt 1} {1} {incr attempt} {
+        file delete {*}[glob -nocomplain $drc_report*]
+        set_debug_level DRT report 1
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+                -drc_report_iter_step 1 -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        set_debug_level DRT report 0
+        if {!$failed} break
+        set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {![llength $blocked] || $attempt >= 3} {
+            error $message
+        }
+        foreach {line pin} $blocked {
+            set split [string last / $pin]
+            set iterm [[[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            utl::warn FLW 907 "${label}$pin has no access point, so the wires of [$net getName] are removed and the route starts again"
+        }
+    }
     foreach {net rule} $clock_rules {
         $net setNonDefaultRule $rule
     }
