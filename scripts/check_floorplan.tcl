@@ -259,6 +259,32 @@ foreach inst [$block getInsts] {
         dict set scan_flops [$inst getName] 0
     }
 }
+# A net of the chain reaches on through the buffers that timing repair put on it.
+proc chain_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach pin [[lindex $nets $index] getITerms] {
+            set buffer [$pin getInst]
+            if {[$pin isInputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
+                set output [[$buffer findITerm Y] getNet]
+                if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc reaches_port {nets name} {
+    foreach net $nets {
+        if {[lsearch -exact [lmap port [$net getBTerms] {$port getName}] $name] >= 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 for {set chain 0} {$chain < 9} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set out [$block findBTerm "scan_out\[$chain\]"]
@@ -266,34 +292,25 @@ for {set chain 0} {$chain < 9} {incr chain} {
         fail "scan port $chain is missing"
         continue
     }
-    set net [$port getNet]
+    set nets [chain_nets [$port getNet]]
     set length 0
-    while {$net ne "NULL" && [lsearch -exact [lmap port [$net getBTerms] {$port getName}] "scan_out\[$chain\]"] < 0} {
+    while {![reaches_port $nets "scan_out\[$chain\]"]} {
         set next "NULL"
-        foreach pin [$net getITerms] {
-            if {[[$pin getMTerm] getName] eq "SI"} {
-                set next [$pin getInst]
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                if {[[$pin getMTerm] getName] eq "SI"} {
+                    set next [$pin getInst]
+                }
             }
         }
         if {$next eq "NULL"} break
         dict incr scan_flops [$next getName]
         incr length
-        set net [[$next findITerm QN] getNet]
-        if {$length > 100000} break
+        set output [[$next findITerm QN] getNet]
+        if {$output eq "NULL" || $length > 100000} break
+        set nets [chain_nets $output]
     }
-    # the port's own buffer
-    if {$net ne "NULL"} {
-        foreach pin [$net getITerms] {
-            set buffer [$pin getInst]
-            if {[$pin isInputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
-                set output [[$buffer findITerm Y] getNet]
-                if {$output ne "NULL" && [lsearch -exact [lmap port [$output getBTerms] {$port getName}] "scan_out\[$chain\]"] >= 0} {
-                    set net $output
-                }
-            }
-        }
-    }
-    if {$net eq "NULL" || [lsearch -exact [lmap port [$net getBTerms] {$port getName}] "scan_out\[$chain\]"] < 0} {
+    if {![reaches_port $nets "scan_out\[$chain\]"]} {
         fail "scan chain $chain does not reach scan_out\[$chain\]"
     }
     puts "scan chain $chain: $length flops"
