@@ -277,7 +277,7 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - Each moved gate takes the ICG size that its wire needs (ICGx4 gives
        70 ps of slew at 94 um), and no buffer level is added.
      - ``make check-clock`` (insertion, skew, slew) and sign-off timing at SS
-       and FF; run r19
+       and FF; run r20
    * - C2
      - The saving assumes that the 211 fF of tap wire moves below the gates.
        Gates that shared one tap route need separate routes after the move
@@ -288,20 +288,20 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - The distances from each tap to its banks are summed before the run, and
        gates that open on nearly every edge at ``WINDOW`` 3 (flags, running
        sum, causal chain) stay where they are.
-     - ``make check-power`` at ``WINDOW`` 3 and full load; run r19
+     - ``make check-power`` at ``WINDOW`` 3 and full load; run r20
    * - C3
      - By the plan's own estimates no attempt alone reaches 60% (60.04%,
        60.12% and 60.09%), and the first two together pass by 0.002 mW.
      - medium
      - The attempts are judged together as well as alone.
-     - ``make check-power``; run r19
+     - ``make check-power``; run r20
    * - C4
      - BUFx8 taps add 13 to 16 ps to every sink at SS, so the insertion does
        not stay the same, and BUFx16f and BUFx12f have the same input pin, so
        the saving is nearer 0.033 mW.
      - medium
      - Insertion margin is measured before and after, and the buffers counted.
-     - ``make check-clock``, ``make check-power``; run r19
+     - ``make check-clock``, ``make check-power``; run r20
    * - C5
      - If the matching cells of free-running sinks stay at their banks while
        gates move, gated sinks arrive up to 86 ps later at SS and 38 ps at FF,

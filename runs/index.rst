@@ -7,7 +7,7 @@ Each row is a run that decided something. Timing is at the slow corner (SS,
 clocks are ideal and parasitics are estimated from placement. The macro
 timing rests on the typical-only view, so every figure is an estimate until
 sign-off timing. ``layout.png`` is written by ``make layout-image`` from the
-latest placed or final database.
+ECO database if one is built, else from the final or the placed database.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +203,53 @@ latest placed or final database.
      - 0
      - 79,188 and 79,344
      - 9,815 and 9,831
+   * - r17
+     - 49da485 (R, S), 21cebba and 4459d25 (R2, S2)
+     - 2
+     - cause of builds that part between machines found in the placer's kept
+       repair; two clean builds under different paths and environments
+       compared stage by stage; R2 to GDS and sign-off of its release
+       database (fails ``electrical``); eco1 on R2 stops at 850 route
+       violations
+     - +4.1 (R2 release, after the final swap)
+     - 0
+     - +2.5 (FF, R2 release)
+     - 0
+     - 0
+     - 78,988 (R2 release)
+     - 10,011 (R2 release)
+   * - r18
+     - 49541ff
+     - 2
+     - cases for the two eco1 mutant survivors; mutants, bench and coverage
+       of both configurations
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - r19
+     - d3be036 (build C of r16)
+     - 2
+     - cause of the ``WINDOW`` 3 miss measured on release 1.1's ECO
+       database, what-if swaps
+     - +8.4 (eco1, before the swaps)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 79,344
+     - 9,831
+   * - r20
+     - 21cebba (R2's placement)
+     - 2
+     - gating point and smaller tap tree tried at the clock-tree stage
+     - 0 (after the stage's repair, estimated)
+     - not read
+     - +10.0 (FF, estimated)
+     - not routed
+     - not routed
+     - 77,898 to 78,108
+     - not read

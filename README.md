@@ -12,51 +12,67 @@ weights, the causal window and the slicer level. The DSP uses 28 slices.
 
 ![final layout](runs/layout.png)
 
-## Release 1.1
+## Releases
 
-Release 1.1 hands off the database of ECO eco1 (doc/eco1.rst). The ECO
-changes the clock-gate enables of the causal CORDIC and of the odd smoothing
-taps as a patch on a copy of the frozen RTL (`eco/eco1.patch`), and a script
-on the routed release database (`flow/eco1.tcl`) adds the new gates on filler
-sites, reroutes only the touched nets and swaps cell thresholds in place. No
-cell moves and the clock tree is unchanged. Every output stays bit-exact with
-release 1.0, which the testbench, sign-off's equivalence against the
-resynthesized patched RTL and a formal proof of both changed modules
-(`make check-eco1-equiv`) show.
+Release 1.1 (commit 8d8ad8a) is the signed-off hand-off: the database of ECO
+eco1 (doc/eco1.rst) on the release database of build C of run r16, with
+`SIGNOFF PASS` from `signoff run --release` for `signoff/cpr.toml` and
+`signoff/cpr_eco1.toml`, and every own check passed but the power check at
+`WINDOW` 3 (60.17%). It rebuilds to its committed views only on a machine,
+checkout path and environment like those of run r16. A clean checkout of its
+flow inputs built by `make signoff` on a second machine (15 cores, AVX2
+without AVX-512) gave `SIGNOFF FAIL cpr: 29 passed; failed: rebuilt` and
+`SIGNOFF FAIL cpr_eco1: 30 passed; failed: rebuilt`. Every other check passed
+there (release setup +14.46 ps at SS after the final swap, hold +7.84 ps at
+FF, ECO setup +8.07 ps and hold +8.84 ps, IR drop 1.575%, `WINDOW` 3 at
+60.17%, full load 37.079 mW), but its detailed route differed from the first
+pass and the port timing of its views moved by up to 7.4 ps
+(`ring_out_data[6]`).
 
-Release 1.1 is commit 8d8ad8a. Its release database and ECO database were
-built by make from a clean checkout of commit fe62221 into an empty folder
-(build C of run r16). Two more builds reproduced both layouts and every
-committed view byte for byte: D, a clean checkout of commit 8d8ad8a built from
-an empty folder, and B. The commits after fe62221 change no input of the flow.
-On build C, in a checkout of commit 8d8ad8a, `signoff run --release` gives
-`SIGNOFF PASS cpr: 30 passed` for `signoff/cpr.toml` and
-`SIGNOFF PASS cpr_eco1: 31 passed` for `signoff/cpr_eco1.toml`, and every
-own check passes on the ECO database except the power check at `WINDOW` 3, so
-the block is not signed off as a whole.
+Release 1.2 is not finished. The main branch now holds its flow, which gives
+the same databases whatever the path, the environment and the thread count,
+but its first build does not sign off yet:
 
-- Partial load reads 60.17% of full load at `WINDOW` 3 against 60%. With an
-  odd window the causal CORDIC runs on every edge, which no enable can stop
-  without changing the output. All other windows are at or under 60%.
-- The rebuild repeats (run r16). Earlier builds parted because global
-  placement at eight threads left the database's tables in another order, so
-  the resize step numbered its new nets differently and the detailed router,
-  which takes nets in that order, routed differently (release 1.0 and its
-  rebuilds). With global placement on one thread, three clean builds (A and B
-  of commit 91927a8, C of fe62221) gave byte-identical databases from
-  synthesis to the clock tree and again after the detailed route; their global
-  route databases differ in bytes only, with the same guides and nets in the
-  same order. B and C gave the same release and ECO layouts and identical
-  views.
-- The final stage now swaps the cells of paths under 8 ps of setup slack for
-  their SLVT twins on the extracted wires (three cells here), which took the
-  release database from -3.26 ps (run r15) to +10.85 ps without moving a cell
-  or a wire.
+- The rebuild repeats (run r17). The timing-driven placer kept its repair
+  buffers, and the database it left depended on the heap layout, which the
+  paths, the environment and the thread count move, so the resize step
+  numbered its buffers from free slots in another order and the router, which
+  takes nets in that order, routed differently. The placer now tries its
+  repair virtually (`GPL_KEEP_OVERFLOW = 0`), and a setup repair after the
+  resize step (`flow/place_repair.tcl`) rebuilds the buffer chains that the
+  resize step then lays on the CORDIC sign nets. Build R2 (commit 21cebba,
+  final stage at 4459d25, built by make into an empty folder) and build S2, a
+  clean clone of the same commits in a longer path under `env -i` with
+  another home folder, gave
+  byte-identical databases from synthesis through the detailed route and the
+  final stage, the same SPEF, the same release views byte for byte and the
+  same GDS layout (only its header dates differ).
+- On build R2 the release database reads setup +4.07 ps and hold +2.47 ps at
+  sign-off, IR drop 1.58%, but `signoff run signoff/cpr.toml` fails
+  `electrical`: 40 pins over the 0.32 ns slew limit at SS and 32 at FF (worst
+  0.359 ns) on two nets that no swap of the same footprint can mend. ECO
+  eco1 did not finish on R2: after a pin lost its access point (now handled
+  by routing again), the router stopped at 850 violations after 64 passes in
+  one region of the north (run r17), so the ECO database, its sign-off and
+  the own checks on it were not run.
+- The `numeric` case ends with one-sided tap 3 and tap 9 pairs that a lone
+  block must clear, so the mutants check of eco1 catches its two held-value
+  survivors (run r18).
+- The cause of the `WINDOW` 3 miss is measured (run r19): the causal loop runs
+  on every edge at an odd window and toggles more bits per pass than at full
+  load. eco1 now swaps the loop's logic cells with slack for RVT. On R2 the
+  swap took 1,545 cells to RVT, but with the ECO unfinished the `WINDOW` 3
+  figure of the new flow was not measured. The attempts and their figures are
+  in `signoff/pending` (runs r19 and r20).
+
+The committed release views in `views/` come from build R2; the eco1 views in
+`views/eco1/` are still release 1.1's, because eco1 did not finish on R2.
 
 ## Targets and results
 
-Figures come from the ECO database of build C of run r16 (a clean checkout of
-commit fe62221, built by make) unless the row says otherwise. Figures whose
+The table gives release 1.1. Figures come from the ECO database of build C of
+run r16 (a clean checkout of commit fe62221, built by make) unless the row
+says otherwise. Figures whose
 paths touch the macros rest on the typical-only `fakeregfile_32x46` view and
 are estimates, as are power and IR drop.
 
@@ -64,7 +80,7 @@ are estimates, as are power and IR drop.
 |---|---|---|---|---|---|
 | throughput (bench) | 4 symbols, 1 estimate a cycle | 4.0 and 1.0 | r16 | fe62221 | met |
 | bench, 12 runs against the model, RTL and gates | pass | pass, frozen and eco1 RTL and netlists | r16 | fe62221 | met |
-| mutants, all / control | 85% / 70% | 93.3% / 90% on eco1 (93.3% / 95% frozen), 4 survivors (2 in the eco1 terms) | r16 | fe62221 | met |
+| mutants, all / control | 85% / 70% | 93.3% / 100% on eco1 (93.3% / 95% frozen), survivors 12 and 28 on eco1, 12, 28 and 110 frozen; the two eco1 held-value survivors are caught by `numeric` | r18 | 49541ff | met |
 | line and branch coverage | 90% | 100% / 99.3% | r16 | fe62221 | met |
 | equivalence with the patched RTL | proved | pass | r16 | fe62221 | met |
 | outputs of the changed modules, frozen against eco1 | proved | complete k-induction, test enable low (`make check-eco1-equiv`) | r16 | fe62221 | met |
@@ -97,27 +113,21 @@ the ECO, is in run r15.
 
 ## What is open
 
-- Release 1.1 fails `rebuilt` from a clean checkout on another machine. A
-  clean checkout of commit d3be036 (the flow inputs of 8d8ad8a), built by
-  `make signoff` into an empty folder on a second machine (15 cores, AVX2
-  without AVX-512), gave `SIGNOFF FAIL cpr: 29 passed; failed: rebuilt` and
-  `SIGNOFF FAIL cpr_eco1: 30 passed; failed: rebuilt`. Every other check
-  passed there: release database setup +14.46 ps at SS after the final
-  stage's swap, hold +7.84 ps at FF, ECO database setup +8.07 ps and hold
-  +8.84 ps, IR drop 1.575%, partial load at `WINDOW` 3 60.17% and full load
-  37.079 mW. Its resize step gave the same buffers in other slots of the
-  database, its detailed route differed from the first pass, and the port
-  timing of its views moved by up to 7.4 ps (`ring_out_data[6]`) against the
-  committed ones. Release 1.1 repeats only on a machine, path and environment
-  like those of run r16. Run r17 finds the cause in global placement.
-- Partial load at `WINDOW` 3 (60.17%, see Release 1.1), in `signoff/pending`.
-  Three attempts were made: the two enable changes of the ECO (60.19% on the
-  r12 database), the same with leakage recovery (60.17%), and the ECO on a
-  new build (60.17%, runs r15 and r16).
-- Two mutant survivors in the new held-value terms have no test, because the
-  testbench is locked for the ECO (verification plan).
+- Release 1.2 is not signed off. The rebuilt release database of build R2
+  fails `electrical` (slew on two nets, `signoff/pending`), and the fix, a
+  slew margin for the repairs before the route, needs a new build from
+  placement (run r17). ECO eco1 does not finish on R2 (850
+  route violations in one region after 64 passes), so `cpr_eco1` is not
+  signed off on the new flow.
+- Partial load at `WINDOW` 3 (60.17% on release 1.1, `signoff/pending`). The
+  cause is measured (run r19), and four attempts are listed with their
+  figures in the pending entry (runs r15 to r20). The rebuilt placement costs
+  0.68 points at the clock-tree stage, and the one change measured to close
+  the gap (smaller leaf trees below the causal loop's gates with smaller tap
+  buffers and the loop's RVT, 59.87% on a what-if of release 1.1) changes the
+  clock tree and is not built yet.
 - `signoff run` lists `lock` as not applicable in a clone without the lock
-  folder beside it; the release runs were made in a checkout that has it.
+  folder beside it; the sign-off runs were made in a checkout that has it.
 
 ## Layout of the repository
 
@@ -172,6 +182,8 @@ that shows it failing on a bad input. `make eco` is the older repair stage
 Other targets: `make cases` regenerates `tests/cases/` from the model,
 `make bench` runs the testbench alone, `make place`, `make cts`, `make route`
 and `make final` run the flow stage by stage; the final stage swaps the cells
-of paths under 8 ps of setup slack for their SLVT twins on the extracted
-wires before its reports. Each stage runs again only when
-the content of its inputs changes. Build output goes to `build/`.
+of paths under 8 ps of setup slack for their SLVT twins, and those of paths
+under 2 ps of hold slack for a slower twin, on the extracted wires before its
+reports. `make layout-image` draws `runs/layout.png` from the ECO database.
+Each stage runs again only when the content of its inputs changes. Build
+output goes to `build/`.
