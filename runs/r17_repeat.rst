@@ -229,9 +229,12 @@ router started from 2,358 violations and stopped at 850 after 64 passes::
     [ERROR FLW-0967] detailed routing ended with 850 violations, the last pass report listing 850
 
 They are shorts (424), end-of-line keep-outs (321), metal spacing (50) and
-cut spacing on M2 and M4 around x 27 to 36 um and y 96 to 98 um, among nets
-of ``u_wiener``, ``u_ring`` and ``hist_valid``. Whether the ECO's new cells
-or fillers there cause them was not examined. eco1 did not finish on R2, so
+cut spacing, 508 of them on M2, spread over the smoothing band (mostly x 40
+to 100 um, y 40 to 100 um) among nets of ``u_wiener``. 131 of them touch the
+ECO's own nets (the zero-flag trees of the odd taps, such as
+``eco1_tap9_pair_zero_2_0_y``), so the new cells sit where the rebuilt
+placement leaves the router too little room; the placement of those cells
+was not examined further. eco1 did not finish on R2, so
 its sign-off, its views and the own checks on it (among them the power check
 with the loop's RVT swap) were not run, and ``views/eco1/`` stays release
 1.1's.

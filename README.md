@@ -52,9 +52,9 @@ but its first build does not sign off yet:
   `electrical`: 40 pins over the 0.32 ns slew limit at SS and 32 at FF (worst
   0.359 ns) on two nets that no swap of the same footprint can mend. ECO
   eco1 did not finish on R2: after a pin lost its access point (now handled
-  by routing again), the router stopped at 850 violations after 64 passes in
-  one region of the north (run r17), so the ECO database, its sign-off and
-  the own checks on it were not run.
+  by routing again), the router stopped at 850 violations after 64 passes
+  across the smoothing band, 131 of them on the ECO's own nets (run r17), so
+  the ECO database, its sign-off and the own checks on it were not run.
 - The `numeric` case ends with one-sided tap 3 and tap 9 pairs that a lone
   block must clear, so the mutants check of eco1 catches its two held-value
   survivors (run r18).
@@ -116,9 +116,9 @@ the ECO, is in run r15.
 - Release 1.2 is not signed off. The rebuilt release database of build R2
   fails `electrical` (slew on two nets, `signoff/pending`), and the fix, a
   slew margin for the repairs before the route, needs a new build from
-  placement (run r17). ECO eco1 does not finish on R2 (850
-  route violations in one region after 64 passes), so `cpr_eco1` is not
-  signed off on the new flow.
+  placement (run r17). ECO eco1 does not finish on R2 (850 route violations
+  across the smoothing band after 64 passes), so `cpr_eco1` is not signed off
+  on the new flow.
 - Partial load at `WINDOW` 3 (60.17% on release 1.1, `signoff/pending`). The
   cause is measured (run r19), and four attempts are listed with their
   figures in the pending entry (runs r15 to r20). The rebuilt placement costs
