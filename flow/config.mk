@@ -71,6 +71,8 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# slew and capacitance repaired to 80% of their limits after the stage's timing repair (run r21)
+export POST_GLOBAL_ROUTE_TCL = $(CPR_FLOW)/route_repair.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(CPR_FLOW)/eco.tcl

@@ -24,7 +24,7 @@ FLOW_KEY_synth := $(call flow_hash,design.json $(FLOW_RTL) $(FLOW_COMMON) flow/s
 FLOW_KEY_floorplan := $(call flow_hash,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_check.tcl)$(FLOW_KEY_synth)
 FLOW_KEY_place := $(call flow_hash,flow/macro_banks.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_check.tcl flow/vt_recover.tcl)$(FLOW_KEY_floorplan)
 FLOW_KEY_cts := $(call flow_hash,flow/clock_setup.tcl flow/clock_util.tcl flow/clock_balance.tcl flow/clock.tcl flow/macro_hold.tcl)$(FLOW_KEY_place)
-FLOW_KEY_route := $(FLOW_KEY_cts)
+FLOW_KEY_route := $(call flow_hash,flow/route_repair.tcl)$(FLOW_KEY_cts)
 FLOW_KEY_final := $(call flow_hash,flow/eco.tcl flow/final.tcl flow/final_extract.tcl flow/final_timing.tcl flow/eco_leakage.tcl)$(FLOW_KEY_route)
 
 flow_stamp = $(FLOW_STAMPS)/$(1)-$(call flow_hash_short,$(FLOW_KEY_$(1)))
