@@ -8,19 +8,19 @@ cpr,bench_idle_start_ns,1519.38
 cpr,bench_partial_load_end_ns,3218.27
 cpr,bench_partial_load_start_ns,158.95
 cpr,bench_symbols_per_cycle,4
-cpr,cell_area_um2,10011.1
+cpr,cell_area_um2,10040.5
 cpr,core_area_um2,18393.7
 cpr,die_area_um2,19021
 cpr,excepted_endpoints,1700
 cpr,exceptions,21
-cpr,hold_slack_ns,0.002472
+cpr,hold_slack_ns,0.002096
 cpr,max_delays_ns,14.935
 cpr,period_ns,0.935
-cpr,power_mw,66.7982
-cpr,setup_slack_ns,0.004074
+cpr,power_mw,66.822
+cpr,setup_slack_ns,0.004789
 cpr,synth_cells,76549
 cpr,timed_endpoints,17229
-cpr,wire_length_um,296976
+cpr,wire_length_um,297389
 cpr_eco1,bench_cycles,12037
 cpr_eco1,bench_estimates_per_cycle,1
 cpr_eco1,bench_full_load_end_ns,11220
