@@ -37,8 +37,8 @@ eco: $(ECO_STAMP)
 # round of the ECO runs in its own session and ends either with FLW-0982,
 # which asks for another round, or with the closing message FLW-0987, which
 # alone counts as done. The script itself stops after its third round.
-# A round whose route stops on a pin without access point (FLW-0915, flow/eco_route.tcl) is not resumed here: it
-# leaves its checkpoint and the stage fails.
+# A round whose route stops on a pin without access point (FLW-0915, flow/eco_route.tcl) is not run again here: it
+# lists the pin and the stage fails.
 $(ECO_STAMP): | $(ECO_AFTER)
 	@mkdir -p $(ECO_STAMPS)
 	@rm -f $(ECO_STAMPS)/eco-*

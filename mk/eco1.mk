@@ -25,7 +25,7 @@ endif
 
 ECO1_KEY_rtl := $(call flow_hash,eco/eco1.patch design.json $(FLOW_RTL))
 ECO1_KEY_synth := $(call flow_hash,$(FLOW_COMMON) flow/synth_keep.tcl flow/scan_swap.tcl)$(ECO1_KEY_rtl)
-ECO1_KEY_layout := $(call flow_hash,flow/eco1.tcl flow/eco1_edit.tcl flow/eco1_timing.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco.tcl flow/final.tcl mk/eco1.mk)$(ECO1_KEY_source)
+ECO1_KEY_layout := $(call flow_hash,flow/eco1.tcl flow/eco1_timing.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco.tcl flow/final.tcl mk/eco1.mk)$(ECO1_KEY_source)
 ECO1_STAMP_rtl := $(ECO1_STAMPS)/rtl-$(call flow_hash_short,$(ECO1_KEY_rtl))
 ECO1_STAMP_synth := $(ECO1_STAMPS)/synth-$(call flow_hash_short,$(ECO1_KEY_synth))
 ECO1_STAMP_layout := $(ECO1_STAMPS)/layout-$(call flow_hash_short,$(ECO1_KEY_layout))
@@ -64,8 +64,8 @@ $(ECO1_STAMP_synth): | $(ECO1_STAMP_rtl)
 	@touch $@
 
 # the layout change on a copy of the routed release results
-# A route that stops on a pin without access point ends its session with FLW-0915 and a checkpoint (flow/eco_route.tcl),
-# which the next session routes again; at most two sessions follow the first.
+# A route that stops on a pin without access point ends its session with FLW-0915 and lists the pin (flow/eco_route.tcl);
+# the eco then runs again from the release copy, at most twice more, and routes the listed pins' nets anew.
 $(ECO1_STAMP_layout): | $(ECO1_AFTER)
 	@mkdir -p $(ECO1_STAMPS)
 	@rm -f $(ECO1_STAMPS)/layout-*
@@ -74,11 +74,11 @@ $(ECO1_STAMP_layout): | $(ECO1_AFTER)
 	mkdir -p $(ECO1_RESULTS)
 	cp $(addprefix $(ECO1_SOURCE)/,$(ECO1_INPUTS)) $(ECO1_RESULTS)/
 	log=6_0_eco1; \
-	for resume in 0 1 2 stop; do \
-		[ $$resume != stop ] || exit 1; \
-		[ $$resume = 0 ] || log=6_0_eco1_resume$$resume; \
+	for attempt in 1 2 3 stop; do \
+		[ $$attempt != stop ] || exit 1; \
+		[ $$attempt = 1 ] || log=6_0_eco1_attempt$$attempt; \
 		$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=$$log \
-			ECO_PARASITICS=$(ECO1_SOURCE)/6_final.spef ECO_RESUME=$$resume && break; \
+			ECO_PARASITICS=$(ECO1_SOURCE)/6_final.spef && break; \
 		grep -q "FLW-0915" $(ECO1_LOGS)/$$log.log || exit 1; \
 	done; \
 	grep -q "FLW-0968" $(ECO1_LOGS)/$$log.log
