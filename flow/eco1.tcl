@@ -304,7 +304,9 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 utl::info FLW 968 "eco1 written to $::env(RESULTS_DIR)/6_1_fill.odb"
 
 # timing on the extracted wires
-# The extractor rewrites the wires of many nets into its own order, so the database is written before it.
+# The extractor rewrites the wires of many nets into its own order, and a database written after it streams with broken
+# wires (run r21), so it is written before, and the swaps on these wires run in a session of their own
+# (flow/eco1_timing.tcl).
 set parasitics $::env(OBJECTS_DIR)/6_eco1.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -313,5 +315,3 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $parasitics
 }
 utl::info FLW 962 "eco1 extracted: hold WNS [eco_worst_slack fast min] ps at fast, setup WNS [eco_worst_slack slow max] ps at slow"
-
-source $::env(CPR_FLOW)/eco1_timing.tcl

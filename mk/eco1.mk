@@ -82,6 +82,8 @@ $(ECO1_STAMP_layout): | $(ECO1_AFTER)
 		grep -q "FLW-0915" $(ECO1_LOGS)/$$log.log || exit 1; \
 	done; \
 	grep -q "FLW-0968" $(ECO1_LOGS)/$$log.log
+	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1_timing.tcl RUN_LOG_NAME_STEM=6_0_eco1_timing
+	grep -q "FLW-0960" $(ECO1_LOGS)/6_0_eco1_timing.log
 	$(ORFS_ECO1) do-6_final.sdc do-6_report do-gds
 	@echo "eco1 $$(( $$(date +%s) - $$(cat $(ECO1_STAMPS)/layout.start) )) s" >> $(ECO1_WORK)/stage_times.txt
 	@touch $@
