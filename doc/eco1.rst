@@ -163,14 +163,15 @@ drives a clock net or a clock gate.
 
 The new cells go on filler sites beside the gates that they drive or read, no
 existing cell moves, the clock tree is not changed, and only the nets whose
-pins change are routed again. The script is ``flow/eco1.tcl`` with the edit
-in ``flow/eco1_edit.tcl``, and ``make eco1`` runs it on a copy of the routed
-release results.
+pins change are routed again. The script is ``flow/eco1.tcl``, and
+``make eco1`` runs it on a copy of the routed release results. The swap on
+the extracted wires runs afterwards in a session of its own
+(``flow/eco1_timing.tcl``) on the database as routed, because a database
+written after extraction streams with broken wires.
 
 A new cell can take the last access point of a pin on a net that keeps its
-wires. The router then stops with DRT-1231 when it rips that net up, and by
-then it has taken every wire out of the database. The route therefore writes
-a checkpoint before it starts, and on DRT-1231 it records the pin and ends
-the session. ``make eco1`` then runs the script again on the checkpoint, with
-the blocked nets' wires removed, in a fresh session (at most two times). A
-second route in the same session does not converge (run r21).
+wires, and the router then stops with DRT-1231 when it rips that net up. The
+router has by then taken every wire out of the database, so the pin is
+listed and the session ends. ``make eco1`` then runs the ECO again from the
+release copy, at most twice more, and the listed pins' nets are routed anew
+with the touched ones (run r21).

@@ -234,7 +234,10 @@ to 100 um, y 40 to 100 um) among nets of ``u_wiener``. 131 of them touch the
 ECO's own nets (the zero-flag trees of the odd taps, such as
 ``eco1_tap9_pair_zero_2_0_y``), so the new cells sit where the rebuilt
 placement leaves the router too little room; the placement of those cells
-was not examined further. eco1 did not finish on R2, so
+was not examined further. Run r21 corrects this reading: the router had
+taken every wire out of the database before it stopped on DRT-1231, so the
+second route in the same session ran against the first one's leftovers, and
+the placement of the new cells was not the cause. eco1 did not finish on R2, so
 its sign-off, its views and the own checks on it (among them the power check
 with the loop's RVT swap) were not run, and ``views/eco1/`` stays release
 1.1's.

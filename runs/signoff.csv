@@ -30,16 +30,16 @@ cpr_eco1,bench_idle_start_ns,1519.38
 cpr_eco1,bench_partial_load_end_ns,3218.27
 cpr_eco1,bench_partial_load_start_ns,158.95
 cpr_eco1,bench_symbols_per_cycle,4
-cpr_eco1,cell_area_um2,9830.62
+cpr_eco1,cell_area_um2,10056.5
 cpr_eco1,core_area_um2,18393.7
 cpr_eco1,die_area_um2,19021
 cpr_eco1,excepted_endpoints,1720
 cpr_eco1,exceptions,21
-cpr_eco1,hold_slack_ns,0.008867
+cpr_eco1,hold_slack_ns,0.002039
 cpr_eco1,max_delays_ns,14.935
 cpr_eco1,period_ns,0.935
-cpr_eco1,power_mw,65.9333
-cpr_eco1,setup_slack_ns,0.008425
+cpr_eco1,power_mw,66.7319
+cpr_eco1,setup_slack_ns,0.008327
 cpr_eco1,synth_cells,75579
 cpr_eco1,timed_endpoints,17229
-cpr_eco1,wire_length_um,298947
+cpr_eco1,wire_length_um,299427
