@@ -77,7 +77,7 @@ balanced tree of 16 taps carries the clock gates, each two buffer levels
 above its registers. ``ring_clk`` (250 MHz, asynchronous to ``clk``) enters
 on the north edge and has a tree of its own.
 
-.. list-table:: Clock tree of the ECO database of run r16, release 1.1 (``make check-clock``, extracted parasitics)
+.. list-table:: Clock tree of the ECO database of run r21, release 1.2 (``make check-clock``, extracted parasitics)
    :header-rows: 1
 
    * - corner
@@ -86,17 +86,17 @@ on the north edge and has a tree of its own.
      - ``ring_clk`` insertion
      - ``ring_clk`` skew
    * - SS (0.63 V, 100 C)
-     - 302.0 ps
-     - 52.1 ps
-     - 246.2 ps
-     - 38.1 ps
+     - 307.5 ps
+     - 59.4 ps
+     - 232.3 ps
+     - 29.7 ps
    * - FF (0.77 V, 0 C)
-     - 188.8 ps
-     - 32.0 ps
-     - 140.4 ps
-     - 26.1 ps
+     - 194.4 ps
+     - 39.8 ps
+     - 130.5 ps
+     - 18.8 ps
 
-The mean ``clk`` arrival at the registers is 269.4 ps at SS and 169.6 ps at
+The mean ``clk`` arrival at the registers is 272.6 ps at SS and 171.6 ps at
 FF. The ECO leaves the tree as the release database has it.
 
 The port budgets count from the mean clock arrival at the slice's registers,
@@ -206,8 +206,8 @@ one-row case of the sign-off IR model used up to run r07.
      - 2.49%
      - 2.56%
    * - 5 (signed off)
-     - 1.57% (sign-off, run r16)
-     - 1.51% (sign-off, run r16)
+     - 1.58% (sign-off, run r21)
+     - 1.51% (sign-off, run r21)
 
 Power
 =====

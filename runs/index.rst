@@ -253,3 +253,17 @@ ECO database if one is built, else from the final or the placed database.
      - not routed
      - 77,898 to 78,108
      - not read
+   * - r21
+     - 6abdf9a (R3, S3 flow), 29ce90a (eco1)
+     - 2
+     - slew repair to 80% after the global-route stage; eco1's swap on the
+       extracted wires in its own session and its rerun after DRT-1231;
+       builds R3 and S3 to GDS with eco1, views compared; sign-off of both
+       configurations
+     - +8.3 (eco1), +4.8 (release)
+     - 0
+     - +2.0 (FF, shift, eco1)
+     - 0
+     - 0
+     - 79,358 (eco1)
+     - 10,057 (eco1)
