@@ -14,118 +14,97 @@ weights, the causal window and the slicer level. The DSP uses 28 slices.
 
 ## Releases
 
-Release 1.1 (commit 8d8ad8a) is the signed-off hand-off: the database of ECO
-eco1 (doc/eco1.rst) on the release database of build C of run r16, with
-`SIGNOFF PASS` from `signoff run --release` for `signoff/cpr.toml` and
-`signoff/cpr_eco1.toml`, and every own check passed but the power check at
+Release 1.2 (flow at commit 29ce90a, views committed at cf5d691) is the
+database of ECO eco1 (doc/eco1.rst) on the release database of build R3 of
+run r21. R3 was built by make from an empty build folder with the flow
+inputs of commit d74743d, and its eco1 ran at commit 29ce90a.
+`signoff run --release` gives `SIGNOFF PASS cpr: 30 passed` on the release
+database and `SIGNOFF PASS cpr_eco1: 31 passed` on the ECO database. It is
+not a complete hand-off: the own power check fails at `WINDOW` 3, 5 and 7
+(60.96%, 60.69% and 60.24%), and full load reads 37.88 mW, above release
+1.1's 37.09 mW (`signoff/pending`, run r21).
+
+Release 1.2 changes the flow, not the design:
+
+- The placer tries its timing repair virtually, and a setup repair follows
+  the resize step (run r17). The databases no longer depend on the checkout
+  path, the environment or the thread count. Build S3, a clean clone in a
+  longer path under `env -i` with another home folder, gave byte-identical
+  databases to the clock tree, the same DEF after the final stage, and
+  release views identical byte for byte to R3's (SPEF apart from its date).
+  Its eco1 gave the same ECO DEF and eco1 views identical byte for byte.
+- The global-route stage repairs slew and capacitance to 80% of their limits
+  after its timing repair (`flow/route_repair.tcl`), because the estimate
+  ran up to 17% below the extracted slew. R2's release database had failed
+  `electrical` on 40 pins, and R3's passes with 0.277 ns worst at FF.
+- eco1 runs its swap on the extracted wires in a session of its own, because
+  a database written after extraction streams with broken wires, and it runs
+  again from the release copy when the router stops on a pin without access
+  point (DRT-1231).
+
+Release 1.1 (commit 8d8ad8a) is the previous signed-off hand-off, with
+`SIGNOFF PASS` from `signoff run --release` for both configurations on
+build C of run r16, and every own check passed but the power check at
 `WINDOW` 3 (60.17%). It rebuilds to its committed views only on a machine,
-checkout path and environment like those of run r16. A clean checkout of its
-flow inputs built by `make signoff` on a second machine (15 cores, AVX2
-without AVX-512) gave `SIGNOFF FAIL cpr: 29 passed; failed: rebuilt` and
-`SIGNOFF FAIL cpr_eco1: 30 passed; failed: rebuilt`. Every other check passed
-there (release setup +14.46 ps at SS after the final swap, hold +7.84 ps at
-FF, ECO setup +8.07 ps and hold +8.84 ps, IR drop 1.575%, `WINDOW` 3 at
-60.17%, full load 37.079 mW), but its detailed route differed from the first
-pass and the port timing of its views moved by up to 7.4 ps
-(`ring_out_data[6]`).
-
-Release 1.2 is not finished. The main branch now holds its flow, which gives
-the same databases whatever the path, the environment and the thread count,
-but its first build does not sign off yet:
-
-- The rebuild repeats (run r17). The timing-driven placer kept its repair
-  buffers, and the database it left depended on the heap layout, which the
-  paths, the environment and the thread count move, so the resize step
-  numbered its buffers from free slots in another order and the router, which
-  takes nets in that order, routed differently. The placer now tries its
-  repair virtually (`GPL_KEEP_OVERFLOW = 0`), and a setup repair after the
-  resize step (`flow/place_repair.tcl`) rebuilds the buffer chains that the
-  resize step then lays on the CORDIC sign nets. Build R2 (commit 21cebba,
-  final stage at 4459d25, built by make into an empty folder) and build S2, a
-  clean clone of the same commits in a longer path under `env -i` with
-  another home folder, gave
-  byte-identical databases from synthesis through the detailed route and the
-  final stage, the same SPEF, the same release views byte for byte and the
-  same GDS layout (only its header dates differ).
-- On build R2 the release database reads setup +4.07 ps and hold +2.47 ps at
-  sign-off, IR drop 1.58%, but `signoff run signoff/cpr.toml` fails
-  `electrical`: 40 pins over the 0.32 ns slew limit at SS and 32 at FF (worst
-  0.359 ns) on two nets that no swap of the same footprint can mend. ECO
-  eco1 did not finish on R2: after a pin lost its access point (now handled
-  by routing again), the router stopped at 850 violations after 64 passes
-  across the smoothing band, 131 of them on the ECO's own nets (run r17), so
-  the ECO database, its sign-off and the own checks on it were not run.
-- The `numeric` case ends with one-sided tap 3 and tap 9 pairs that a lone
-  block must clear, so the mutants check of eco1 catches its two held-value
-  survivors (run r18).
-- The cause of the `WINDOW` 3 miss is measured (run r19): the causal loop runs
-  on every edge at an odd window and toggles more bits per pass than at full
-  load. eco1 now swaps the loop's logic cells with slack for RVT. On R2 the
-  swap took 1,545 cells to RVT, but with the ECO unfinished the `WINDOW` 3
-  figure of the new flow was not measured. The attempts and their figures are
-  in `signoff/pending` (runs r19 and r20).
-
-The committed release views in `views/` come from build R2; the eco1 views in
-`views/eco1/` are still release 1.1's, because eco1 did not finish on R2.
+checkout path and environment like those of run r16: a clean checkout of its
+flow inputs built on a second machine gave `SIGNOFF FAIL` on `rebuilt` in
+both configurations, because its placement depended on the heap layout
+(run r17).
 
 ## Targets and results
 
-The table gives release 1.1. Figures come from the ECO database of build C of
-run r16 (a clean checkout of commit fe62221, built by make) unless the row
-says otherwise. Figures whose
-paths touch the macros rest on the typical-only `fakeregfile_32x46` view and
-are estimates, as are power and IR drop.
+The table gives release 1.2. Figures come from the ECO database of build R3
+of run r21 (flow inputs of commit d74743d built by make from an empty
+folder, eco1 run at commit 29ce90a) unless the row says otherwise.
+Figures whose paths touch the macros rest on the typical-only
+`fakeregfile_32x46` view and are estimates, as are power and IR drop.
 
 | target | limit | result | run | commit | status |
 |---|---|---|---|---|---|
-| throughput (bench) | 4 symbols, 1 estimate a cycle | 4.0 and 1.0 | r16 | fe62221 | met |
-| bench, 12 runs against the model, RTL and gates | pass | pass, frozen and eco1 RTL and netlists | r16 | fe62221 | met |
-| mutants, all / control | 85% / 70% | 93.3% / 100% on eco1 (93.3% / 95% frozen), survivors 12 and 28 on eco1, 12, 28 and 110 frozen; the two eco1 held-value survivors are caught by `numeric` | r18 | 49541ff | met |
-| line and branch coverage | 90% | 100% / 99.3% | r16 | fe62221 | met |
-| equivalence with the patched RTL | proved | pass | r16 | fe62221 | met |
-| outputs of the changed modules, frozen against eco1 | proved | complete k-induction, test enable low (`make check-eco1-equiv`) | r16 | fe62221 | met |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged; 156 cells added, 2,408 resized, 903 nets rerouted | r16 | fe62221 | met |
-| setup at SS, extracted, func / shift | slack 0 or more | eco1 +8.4 ps / +6.72 ns; release database +10.9 ps / +6.72 ns | r16 | fe62221 | met |
-| hold at SS and FF, both modes | slack 0 or more | +8.9 ps at FF (both databases) | r16 | fe62221 | met |
-| clock insertion, SS / FF | 350 ps | 302.0 / 188.8 ps (`make check-clock`) | r16 | fe62221 | met |
-| clock skew, SS / FF | 80 ps | 52.1 / 32.0 ps | r16 | fe62221 | met |
-| static IR drop, VDD / VSS, Pad feed | 3% | 1.57% / 1.51% | r16 | fe62221 | met |
-| slew, capacitance, port buffers | no violation | none | r16 | fe62221 | met |
-| routing, DRC, LVS | clean | clean (DRC on 41 of 204 windows) | r16 | fe62221 | met |
-| SLVT share | at most 25% | 18.9% (`make check-share`) | r16 | fe62221 | met |
-| flops behind clock gates | at least 90% | 99.5% | r16 | fe62221 | met |
-| scan chains | 8 on clk, 1 on ring_clk, under 500 | 8 x 494 and 164, all shift (`make check-scan`) | r16 | fe62221 | met |
-| full-load power, not above release 1.0 | 37.2 mW | 37.09 mW (release 1.0: 37.20 mW, r12) | r16 | fe62221 | met |
-| idle power, share of full load | 15% | 3.09% | r16 | fe62221 | met |
-| partial power at every WINDOW, share of full load | 60% | 52.36% (16) to 57.75% (1), 59.93% (5), 60.17% (3) | r16 | fe62221 | open at WINDOW 3 |
-| hand-off views read back | pass | LEF, Liberty SS and FF late and min, SPEF pass (`make check-views`) | r16 | fe62221 | met |
-| committed views equal a fresh build | Liberty within 0.5 ps or 1% | 0 entries differ in C; B's and D's views identical byte for byte | r16 | fe62221, 8d8ad8a | met |
-| the same databases from two clean builds | identical | byte-identical to the clock tree and after detailed route; same final and ECO layouts (builds A to D) | r16 | 91927a8, fe62221, 8d8ad8a | met |
-| die | 19,021 um2 | 168.369 x 112.972 um | r16 | fe62221 | met |
-| placed standard cells | about 50,000 (estimate) | 79,344 | r16 | fe62221 | see the specification, Size |
+| throughput (bench) | 4 symbols, 1 estimate a cycle | 4.0 and 1.0 | r21 | 29ce90a | met |
+| bench, 12 runs against the model, RTL and gates | pass | pass, frozen and eco1 RTL and netlists | r21 | 29ce90a | met |
+| mutants, all / control | 85% / 70% | 93.3% / 100% on eco1, survivors 12 and 28 (frozen: 93.3% / 95%, survivors 12, 28 and 110) | r21 | 29ce90a | met |
+| line and branch coverage | 90% | 100% / 99.3% | r21 | 29ce90a | met |
+| equivalence with the patched RTL | proved | pass | r21 | 29ce90a | met |
+| outputs of the changed modules, frozen against eco1 | proved | complete k-induction, test enable low (`make check-eco1-equiv`) | r21 | 29ce90a | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged; 156 cells added, 3,140 resized, 919 nets rerouted | r21 | 29ce90a | met |
+| setup at SS, extracted, func / shift | slack 0 or more | eco1 +8.33 ps / +6.75 ns; release database +4.79 ps / +6.76 ns | r21 | 29ce90a | met |
+| hold at SS and FF, both modes | slack 0 or more | eco1 +2.04 ps, release database +2.10 ps (both in shift at FF, `scan_in[8]`) | r21 | 29ce90a | met |
+| clock insertion, SS / FF | 350 ps | 307.5 / 194.4 ps (`make check-clock`) | r21 | 29ce90a | met |
+| clock skew, SS / FF | 80 ps | 59.4 / 39.8 ps | r21 | 29ce90a | met |
+| static IR drop, VDD / VSS, Pad feed | 3% | 1.58% / 1.51% | r21 | 29ce90a | met |
+| slew, capacitance, port buffers | no violation | none, worst slew 0.277 ns at FF | r21 | 29ce90a | met |
+| routing, DRC, LVS | clean | clean | r21 | 29ce90a | met |
+| SLVT share | at most 25% | 21.1% (`make check-share`) | r21 | 29ce90a | met |
+| flops behind clock gates | at least 90% | 99.5% | r21 | 29ce90a | met |
+| scan chains | 8 on clk, 1 on ring_clk, under 500 | 9 chains, 4,116 flops, all shift (`make check-scan`) | r21 | 29ce90a | met |
+| full-load power, not above release 1.1 | 37.09 mW | 37.88 mW (release 1.1: 37.09 mW, r16) | r21 | 29ce90a | open |
+| idle power, share of full load | 15% | 3.14% | r21 | 29ce90a | met |
+| partial power at every WINDOW, share of full load | 60% | 53.04% (16) to 60.96% (3); over at `WINDOW` 3, 5 and 7 (60.96%, 60.69%, 60.24%) | r21 | 29ce90a | open at WINDOW 3, 5 and 7 |
+| hand-off views read back | pass | LEF, Liberty SS and FF late and min, SPEF pass (`make check-views`) | r21 | 29ce90a | met |
+| committed views equal a fresh build | Liberty within 0.5 ps or 1% | `rebuilt` passes in both configurations | r21 | 29ce90a | met |
+| the same results from a second clean build | identical | build S3 (longer path, `env -i`, other home): databases byte-identical to the clock tree, same final DEF, release views identical; eco1 views identical and the same ECO DEF | r21 | 6abdf9a, 29ce90a | met |
+| die | 19,021 um2 | 168.369 x 112.972 um | r21 | 29ce90a | met |
+| placed standard cells | about 50,000 (estimate) | 79,358 | r21 | 29ce90a | see the specification, Size |
 
 Standard-cell power at TT with extracted parasitics (`make check-power` on the
-ECO database of run r16, sixteen windows; run r15 read the same figures): full load 37.09 mW, idle 1.15 mW, partial
-load 19.42 mW at `WINDOW` 16 and 22.31 mW at `WINDOW` 3, the worst. Release
-1.0 read 37.20, 1.19, 19.99 and 22.90 mW (run r12), and 24.23 mW at `WINDOW`
-1, now 21.42 mW. The split by group and unit at every window, before and after
-the ECO, is in run r15.
+ECO database of run r21, sixteen windows): full load 37.88 mW, idle 1.19 mW,
+partial load 20.09 mW at `WINDOW` 16 and 23.09 mW at `WINDOW` 3, the worst.
+Release 1.1 read 37.09, 1.15, 19.42 and 22.31 mW (run r16). The split by
+group and unit at every window is in run r21.
 
 ## What is open
 
-- Release 1.2 is not signed off. The rebuilt release database of build R2
-  fails `electrical` (slew on two nets, `signoff/pending`), and the fix, a
-  slew margin for the repairs before the route, needs a new build from
-  placement (run r17). ECO eco1 does not finish on R2 (850 route violations
-  across the smoothing band after 64 passes), so `cpr_eco1` is not signed off
-  on the new flow.
-- Partial load at `WINDOW` 3 (60.17% on release 1.1, `signoff/pending`). The
-  cause is measured (run r19), and four attempts are listed with their
-  figures in the pending entry (runs r15 to r20). The rebuilt placement costs
-  0.68 points at the clock-tree stage, and the one change measured to close
-  the gap (smaller leaf trees below the causal loop's gates with smaller tap
-  buffers and the loop's RVT, 59.87% on a what-if of release 1.1) changes the
-  clock tree and is not built yet.
+- Partial load at `WINDOW` 3, 5 and 7 (60.96%, 60.69% and 60.24% on release
+  1.2; release 1.1 missed only `WINDOW` 3, at 60.17%; `signoff/pending`). The cause is measured (run r19), and the attempts are
+  listed with their figures in the pending entry (runs r15 to r20). The new
+  flow's placement already reads 0.42 points higher at `WINDOW` 3 than
+  release 1.1's (run r21).
+- Full load of release 1.2 reads 37.88 mW, above release 1.1's 37.09 mW
+  (`signoff/pending`). At placement the new flow reads no more than release
+  1.1, and barring the resize step's largest buffers did not lower it, so the
+  rise comes from the clock-tree stage on and was not traced further (run
+  r21).
 - `signoff run` lists `lock` as not applicable in a clone without the lock
   folder beside it; the sign-off runs were made in a checkout that has it.
 
