@@ -51,11 +51,11 @@ set_output_delay {*}$ring -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # clock crossings
-# ring_clk to clk carries the commit request, the status acknowledge and the shadow set, which the active set samples one synchronised request later, so one clk period bounds the skew between request and data
+# ring_clk to clk carries the commit request, the status request and the shadow set, which the active set samples one synchronised request later, so one clk period bounds the skew between request and data
 set_max_delay 935 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# clk to ring_clk carries the commit acknowledge, the status request, the reset flag and the snapshot, bounded like the other direction
+# clk to ring_clk carries the commit acknowledge, the status acknowledge, the reset flag and the snapshot, bounded like the other direction
 set_max_delay 935 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
