@@ -271,16 +271,21 @@ bits read 0, and reads of 0x0F and of 0x14 to 0xFF return 0. Writes to
      - the compute domain is in reset (synchronised)
    * - 3
      - active default
-     - the active set holds reset values (from the status mirror)
+     - set by a compute reset, cleared by the next commit load (from the
+       status mirror)
    * - 4
      - shadow default
-     - a ring reset has cleared the shadow set; cleared when a commit starts
+     - a ring reset has returned the shadow set to its reset values; cleared
+       when a commit starts
 
 A ring reset clears the dropped bit, the phase hold register and the whole
 status mirror, so bit 3 reads 0 until the first snapshot after the reset
 arrives, a few ring cycles later. During a compute reset bit 3 keeps its
 last mirrored value while bit 2 is set. Reads and the busy test use the
-register values from before the edge that executes the beat.
+register values from before the edge that executes the beat. At the rated
+clock periods and with neither domain in reset, the mirror that bit 3 and a
+read of 0x10 return was taken by the compute side at most 12 ring cycles
+before the edge that executes the read.
 
 Phase reads
 -----------
@@ -318,10 +323,10 @@ Outcomes where requests meet
        loaded set. Otherwise ``STATUS`` shows the active set at reset values.
        The active set is whole in either case.
    * - ``ring_rst_n`` during a commit
-     - the request falls at once and the shadow set clears two ring cycles
-       later; the active set holds either the old or the new set whole;
-       ``STATUS`` shows shadow default, and firmware must write every shadow
-       register before the next commit
+     - the request falls at once and the shadow set returns to its reset
+       values two ring cycles later; the active set holds either the old or
+       the new set whole; ``STATUS`` shows shadow default, and firmware must
+       write every shadow register before the next commit
    * - a phase read while the mirror refreshes
      - the read of 0x10 takes one whole snapshot, so the two bytes of each
        phase always belong together
@@ -342,7 +347,36 @@ Firmware sequence
 =================
 
 To change the configuration, firmware writes the shadow registers it needs,
-writes 1 to ``COMMIT``, and polls ``STATUS`` until busy is clear. After a ring
-reset alone (shadow default set) it must write every shadow register before
-that commit, because the active set still holds the values of the last
-commit.
+writes 1 to ``COMMIT``, and polls ``STATUS`` until busy is clear. At the rated
+clock periods and with neither domain in reset, busy clears within 20 ring
+cycles of the edge that executes the ``COMMIT`` write, or of the end of a
+compute reset that comes after it. After a ring reset alone (shadow default
+set) firmware must write every shadow register before that commit, because
+the active set still holds the values of the last commit.
+
+Acquisition
+-----------
+
+With the reset configuration the loop locks only to a carrier within 18
+degrees of its estimate, modulo 90 degrees (specification, Configuration). To
+acquire a carrier at any phase, firmware runs this sequence while traffic
+flows, after the compute reset or whenever the link comes up:
+
+1. Write 0 to ``SLICE_LEVEL``, write 1 to ``COMMIT`` and poll ``STATUS``
+   until busy is clear.
+2. Wait 2,500 ring cycles (10 µs).
+3. Write 128, or the operating level, to ``SLICE_LEVEL``, write 1 to
+   ``COMMIT`` and poll until busy is clear.
+
+With ``SLICE_LEVEL`` 0 every decision is 3 or -3 on each axis, which widens
+the pull-in range, but the estimate can still rest about 24 degrees from the
+carrier. It leaves that point only through the fluctuation of the windowed
+sum, so the lock time has no fixed bound. The reference model, for 16QAM at
+the nominal levels with Gaussian noise of 5 LSB rms on each axis, measured
+the estimate within 18 degrees of the carrier, and staying there, at most
+3,040 compute cycles (3.3 µs) after the load of step 1, at every carrier
+phase in steps of 1 degree across the 90-degree range. It ran 20 noise draws
+at each phase at full and partial load and at ``LANES`` = 2 and 4, and 100
+draws at full load and ``LANES`` = 4, the slowest case. After step 3 the loop
+locked in every run of the whole sequence (10 noise draws at each phase, both
+loads and both lane counts, run r22).

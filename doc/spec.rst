@@ -219,9 +219,9 @@ Stage 1 registers at cycle 5 of a block and stage 6 at cycle 10, so two
 micro-rotations share each cycle (design review finding R3).
 
 The CORDIC carries no fractional guard bits, so its error exceeds one phase
-step for vectors shorter than about 1,024. The reference model measured up
-to 1.8 steps between 256 and 1,024, 8 steps between 64 and 256, and 57 steps
-below 16. ``S`` and ``F >>> 8`` are near 80,000 and 20,000 at the nominal
+step for vectors shorter than about 2,200. The reference model measured up
+to 2.1 steps between 256 and 1,024, 8 steps between 64 and 256, and 57 steps
+below 16 (run r22). ``S`` and ``F >>> 8`` are near 80,000 and 20,000 at the nominal
 signal level, so only a very weak input is affected.
 
 Cos/sin table
@@ -385,8 +385,15 @@ commit copies the whole shadow set into the active set in one ``clk`` cycle.
      - 128
      - slicer threshold 256
 
-The reset values give a working estimator without firmware. The register map
-and the ring protocol are in the interface document.
+With the reset values the loop locks without firmware when the carrier phase
+lies within 18 degrees of the current estimate, modulo 90 degrees, and the
+estimate is phase 0 after a compute reset. From 24 to 45 degrees the loop
+settles on a false lock about 30 degrees from the carrier and keeps it, and
+between 18 and 24 degrees the outcome depends on the noise. The reference
+model gave these figures for 16QAM at the nominal levels with Gaussian noise
+of 5 and of 20 LSB rms on each axis, at full and partial load, at ``LANES`` =
+2 and 4 (run r22). The register map, the ring protocol and the firmware sequence that
+acquires a carrier at any phase are in the interface document.
 
 Configuration transfer
 ----------------------
@@ -480,8 +487,9 @@ synchronous reset, and the enable of every clock gate whose bank has a reset
 value includes the synchronised reset (design review finding R2).
 
 The internal reset of a domain is active on every edge at which the second
-synchroniser flop holds the asserted value, that is from the third edge after
-the port is sampled low to the second edge after it is sampled high.
+synchroniser flop holds the asserted value, that is from the second edge
+after the edge that samples the port low to the first edge after the edge
+that samples it high.
 
 A ``clk`` reset clears the pipeline valid flags, the history flags, ``S`` and
 ``A``, the CORDIC changed flags, the causal phase (0) and table (256, 0), the
@@ -491,13 +499,20 @@ Blocks offered while the internal reset is active are dropped. The ring side
 sees the compute domain in reset through a synchroniser and shows it in
 ``STATUS``.
 
-A ``ring_clk`` reset drops packets and holds ``ring_out_valid`` low, clears
-the packet state, the commit state and request, the status request and the
-mirror, and sets the shadow-reset flag. The shadow registers clear only from
-the third edge of the internal reset, so the request has fallen two ring
+A ``ring_clk`` reset drops packets, holds ``ring_out_valid`` low and
+``ring_out_sop`` and ``ring_out_data`` at 0, clears the packet state, the
+commit state and request, the status request and the mirror, and sets the
+shadow-reset flag. The shadow registers return to their reset values only
+from the third edge of the internal reset, so the request has fallen two ring
 cycles before the shadows change and a load on the compute side cannot catch
 them changing (second review, case 5). The active set and the data path run
 on.
+
+Each reset acts only while its clock runs. At power-up both clocks run while
+the resets are asserted, and ``ring_rst_n`` is asserted no later than
+``rst_n``. Otherwise a commit request that powers up set can load the shadow
+registers' power-up contents into the active set when the compute reset
+ends.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -735,9 +750,10 @@ not fenced, because the placer diverges on binding regions once timing-driven
 resizing starts.
 
 Signals route on M2 to M7. The grid has followpins on M1 and M2, straps on M5
-and M6 (and M5 straps over the macros, whose supply pins are M4 rails), sparse
-M7 straps every 21.6 um that step up to the mesh, and a mesh on M8 and M9. The
-supply pins are the M9 straps. The static drop must stay within 3% on each
+and M6 at a 5.4 um pitch (and M5 straps at a 1.08 um pitch over the macros,
+whose supply pins are M4 rails), M7 straps 0.544 um wide at a 5.4 um pitch,
+and a mesh of M8 straps at a 5.4 um pitch and M9 straps at a 10.8 um pitch.
+The supply pins are the M9 straps. The static drop must stay within 3% on each
 rail with 1.2 mW added for each macro.
 
 Clock tree

@@ -267,3 +267,16 @@ ECO database if one is built, else from the final or the placed database.
      - 0
      - 79,358 (eco1)
      - 10,057 (eco1)
+   * - r22
+     - 37d5489
+     - 2 (model also at 4)
+     - reference-model and RTL simulation runs for the figures of the
+       documents: acquisition, CORDIC error, power-up order, commit busy
+       and mirror age
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not read
+     - not read
