@@ -107,10 +107,12 @@ Resets
 ======
 
 ``rst_n`` (south edge) and ``ring_rst_n`` (north edge) are asynchronous and
-active low. Each passes a two-flop synchroniser in its own domain, and either
-may be asserted alone. A compute reset must stay low for at least 24 ``clk``
-cycles (22.4 ns) and a ring reset for at least 8 ``ring_clk`` cycles (32 ns),
-as the specification derives. The ring may be reset while the data path runs
+active low. Each passes a two-flop synchroniser in its own domain. Each reset
+acts only while its clock runs. At power-up both clocks run while the resets
+are asserted, and ``ring_rst_n`` is asserted no later than ``rst_n``. After
+power-up either may be asserted alone. A compute reset must stay low for at
+least 24 ``clk`` cycles (22.4 ns) and a ring reset for at least 8
+``ring_clk`` cycles (32 ns), as the specification derives. The ring may be reset while the data path runs
 on, and the active configuration then stays in use.
 
 Port budgets
@@ -214,11 +216,11 @@ Power
 
 The table gives the power of one slice on the testbench's activity at TT
 (0.7 V, 25 C) with extracted parasitics, from ``make check-power`` on the ECO
-database of release 1.1 (run r16; run r15 read the same). Partial load is shown at ``WINDOW`` 16
-and at ``WINDOW`` 3, the worst value. The macro figures rest on the
-typical-only view and are estimates. Sign-off reads 65.9 mW for the whole
-full-load window, macros included, and adds 1.2 mW a macro for the IR
-analysis.
+database of release 1.2 (build R3 of run r21). Partial load is shown at
+``WINDOW`` 16 and at ``WINDOW`` 3, the worst value. The macro figures rest on
+the typical-only view and are estimates. Sign-off reads 66.7 mW for the whole
+full-load window of the same database, macros included (run r21), and adds
+1.2 mW a macro for the IR analysis.
 
 .. list-table::
    :header-rows: 1
@@ -229,25 +231,25 @@ analysis.
      - of which leakage
      - macros
    * - full (workload)
-     - 37.1 mW
-     - 5.8 mW
-     - 0.20 mW
-     - 23.5 mW
+     - 37.88 mW
+     - 5.87 mW
+     - 0.23 mW
+     - 23.53 mW
    * - partial, ``WINDOW`` 16
-     - 19.4 mW (52.4%)
-     - 3.2 mW
-     - 0.22 mW
-     - 23.6 mW
+     - 20.09 mW (53.04%)
+     - 3.26 mW
+     - 0.25 mW
+     - 23.64 mW
    * - partial, ``WINDOW`` 3
-     - 22.3 mW (60.2%)
-     - 3.5 mW
-     - 0.21 mW
-     - 23.6 mW
+     - 23.09 mW (60.96%)
+     - 3.50 mW
+     - 0.24 mW
+     - 23.64 mW
    * - idle
-     - 1.15 mW (3.1%)
+     - 1.19 mW (3.14%)
      - 0.77 mW
-     - 0.31 mW
-     - 23.5 mW
+     - 0.35 mW
+     - 23.53 mW
 
 The clock network counts the tree above and below the clock gates and the
 gates. The macros read the same power at every load, because their clock
@@ -269,16 +271,18 @@ macro clock pins hang on the register tree.
 Hand-off views
 ==============
 
-Release 1.1 hands off the database of ECO eco1, which changes clock-gate
+Release 1.2 hands off the database of ECO eco1, which changes clock-gate
 enables and cell thresholds on the routed release database and leaves pins,
 outline, placement and clock tree as they were. ``make views-eco1`` builds
 every view from it into ``build/eco1/views/`` and commits the LEF abstract and
 the Liberty models in ``views/eco1/``. ``make views`` does the same for the
 release database into ``views/``, which serves only as the start of the ECO.
 Sign-off compares both committed sets with a fresh build. The committed views
-come from a clean-checkout build of commit fe62221, and a second build
-reproduced them byte for byte (run r16). GDS, netlists and SPEF are built by
-make and not committed. The table names the ECO's files.
+come from build R3 of run r21, which make built from an empty folder with the
+flow inputs of commit d74743d and whose eco1 ran at commit 29ce90a. Build S3,
+a second clean build in another path and environment, reproduced them byte
+for byte (run r21). GDS, netlists and SPEF are built by make and not
+committed. The table names the ECO's files.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +416,10 @@ models are judged at the 4 fF load of the SDC only.
 Known misses
 ============
 
-- Partial load reads 60.17% of full load at ``WINDOW`` 3 against the 60%
-  target on the ECO database, and at most 59.93% at every other ``WINDOW``
-  (runs r15 and r16). With an odd window the causal CORDIC runs on every
-  edge.
+- Partial load reads more than the 60% target at ``WINDOW`` 3, 5 and 7 on
+  the ECO database of release 1.2 (60.96%, 60.69% and 60.24%) and at most
+  59.68% at every other ``WINDOW`` (run r21). With an odd window the causal
+  CORDIC runs on every edge.
+- Full load of release 1.2 reads 37.88 mW, above release 1.1's 37.09 mW
+  (run r21).
 - The delay-line macros have a typical-only view and no layout in the kit.
