@@ -374,7 +374,7 @@ carrier. It leaves that point only through the fluctuation of the windowed
 sum, so the lock time has no fixed bound. The reference model, for 16QAM at
 the nominal levels with Gaussian noise of 5 LSB rms on each axis, measured
 the estimate within 18 degrees of the carrier, and staying there, at most
-3,040 compute cycles (3.3 µs) after the load of step 1, at every carrier
+3,040 compute cycles (2.8 µs) after the load of step 1, at every carrier
 phase in steps of 1 degree across the 90-degree range. It ran 20 noise draws
 at each phase at full and partial load and at ``LANES`` = 2 and 4, and 100
 draws at full load and ``LANES`` = 4, the slowest case. After step 3 the loop
